@@ -1,0 +1,108 @@
+{
+  "top": "dwf_top",
+  "files": [
+    "rtl/dwf_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/mult_16x16.sv",
+    "rtl/mult_28x16.sv",
+    "rtl/round16.sv",
+    "rtl/normalizer.sv",
+    "rtl/projection.sv",
+    "rtl/hop_input.sv",
+    "rtl/hop_multiplier.sv",
+    "rtl/pairing_buffer.sv",
+    "rtl/accumulator_ring.sv",
+    "rtl/repack.sv",
+    "rtl/hop_unit.sv",
+    "rtl/sweep_round.sv",
+    "rtl/sweep_lane.sv",
+    "rtl/sweep_unit.sv",
+    "rtl/scratch_arbiter.sv",
+    "rtl/drain.sv",
+    "rtl/dwf_tile.sv",
+    "rtl/reset_sync.sv",
+    "rtl/bank_write_buffer.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x28.sv",
+    "rtl/ingress.sv",
+    "rtl/scheduler.sv",
+    "rtl/network.sv",
+    "rtl/egress.sv",
+    "rtl/ring_node.sv",
+    "rtl/dwf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dwf_top_tb",
+    "files": [
+      "tb/dwf_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=traffic",
+      "+test=workload",
+      "+test=exponents",
+      "+test=reuse",
+      "+test=stall",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=coef",
+      "+test=errors",
+      "+test=precision"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dwf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "dwf_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dwf_top/config.mk",
+    "sdc": [
+      "constraints/dwf_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "site_slice_multiplier_cycles",
+    "claimed": 72
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

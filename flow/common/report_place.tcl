@@ -1,0 +1,61 @@
+# ============================================================================
+# report_place.tcl  Placed timing at the slow corner, cells and a picture
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(DWF_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set report_file $::env(REPORTS_DIR)/place_timing.rpt
+set report [open $report_file w]
+
+# Cells
+set block [ord::get_db_block]
+set counts [dict create total 0 flops 0 gates 0 slvt 0 taps 0 macros 0]
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts total
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match SDFH* $name] || [string match DFF* $name]} {
+    dict incr counts flops
+  }
+  if {[string match ICG* $name]} {
+    dict incr counts gates
+  }
+  if {[string match *_SL $name]} {
+    dict incr counts slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+puts $report "Design            $::env(DESIGN_NAME)"
+puts $report "Cells             [dict get $counts total] (taps [dict get $counts taps], macros [dict get $counts macros])"
+puts $report "Flip-flops        [dict get $counts flops]"
+puts $report "Clock gates       [dict get $counts gates]"
+puts $report [format "SLVT share        %.1f%%" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts total])}]]
+puts $report [format "Cell area         %.1f um2" $area]
+puts $report [format "Core area         %.1f um2" $core_area]
+
+# Setup at the slow corner, functional mode
+puts $report [format "Worst setup slack %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner slow] max]]]
+puts $report [format "Total negative    %.1f ps (slow)" [sta::time_sta_ui [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]]]
+close $report
+
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+  -format end >> $report_file
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew} \
+  -digits 1 >> $report_file
+puts [exec cat $report_file]

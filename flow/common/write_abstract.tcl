@@ -1,0 +1,28 @@
+# ============================================================================
+# write_abstract.tcl  Placed tile's LEF and its timing view for one corner
+# ============================================================================
+
+# One corner a session: with several loaded, every view takes the slow
+# clock-to-output and hides hold at the top.
+if {[llength $::env(CORNERS)] != 1} {
+  error "write_abstract: run with exactly one corner, not '$::env(CORNERS)'"
+}
+set corner $::env(CORNERS)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+
+# The views carry no driving cell, because write_timing_model would add it
+# to every arc
+set ::abstract_view 1
+read_sdc $::env(DWF_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set out_dir $::env(DWF_ABSTRACT_DIR)
+file mkdir $out_dir
+write_timing_model -scene $corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
+}

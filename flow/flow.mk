@@ -1,0 +1,149 @@
+# ============================================================================
+# flow.mk  Synthesis, floorplan and placement of dwf_tile and dwf_top
+# ============================================================================
+#
+#   make -f flow/flow.mk tile-place top-place NUM_CORES=4
+#
+# Each stage is keyed by a hash of its inputs' contents and of the key of the
+# stage before it, so it is redone when an input changes, never for a date.
+
+DWF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(DWF_ROOT)/build/flow
+NUM_CORES ?= 4
+DWF_MULTIPLIERS ?= 6
+PYTHON    ?= python3
+
+# Yosys abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.SUFFIXES:
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+design_files = $(shell cd $(DWF_ROOT) && if [ -f designs/$(1).json ]; then \
+  $(PYTHON) -c 'import json,sys; print(" ".join("$(DWF_ROOT)/"+f for f in json.load(open(sys.argv[1]))["files"]))' designs/$(1).json; \
+  else ls $(DWF_ROOT)/rtl/*.sv 2>/dev/null; fi)
+
+DWF_TILE_FILES ?= $(call design_files,dwf_tile)
+DWF_TOP_FILES  ?= $(call design_files,dwf_top)
+
+# ----------------------------------------------------------------------------
+# Cells kept out
+# ----------------------------------------------------------------------------
+# On the make command line, because the platform overwrites the variable.
+# DFFHQx4 has no scan twin. Synthesis maps no scan cell or clock gate, and
+# later stages may resize the SDFH flip-flops that the scan swap puts in.
+DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+DONT_USE_PNR   := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------------
+# ORFS invocation
+# ----------------------------------------------------------------------------
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(DWF_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) DWF_MULTIPLIERS=$(DWF_MULTIPLIERS) \
+  DWF_TILE_FILES='$(DWF_TILE_FILES)' DWF_TOP_FILES='$(DWF_TOP_FILES)'
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+logs    = $(BUILD)/$(1)/logs
+
+key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+COMMON_SDC := $(DWF_ROOT)/constraints/dwf_tile.func.sdc $(DWF_ROOT)/constraints/dwf_top.func.sdc
+FLOORPLAN_SCRIPTS := $(DWF_ROOT)/flow/floorplan.py $(wildcard $(DWF_ROOT)/flow/common/*floorplan.tcl) \
+  $(DWF_ROOT)/flow/common/scan_swap.tcl $(DWF_ROOT)/flow/common/layer_rc.tcl
+PLACE_SCRIPTS := $(DWF_ROOT)/flow/common/scan_stitch.tcl
+
+TILE_CONFIG := $(DWF_ROOT)/flow/dwf_tile/config.mk
+TOP_CONFIG  := $(DWF_ROOT)/flow/dwf_top/config.mk
+
+TILE_SYNTH_KEY     := $(call key,$(DWF_TILE_FILES) $(TILE_CONFIG) $(DWF_ROOT)/flow/dwf_tile/flow.sdc $(COMMON_SDC),$(DWF_MULTIPLIERS) $(DONT_USE_SYNTH))
+TILE_FLOORPLAN_KEY := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_tile/pdn.tcl,$(TILE_SYNTH_KEY) $(DONT_USE_PNR))
+TILE_PLACE_KEY     := $(call key,$(PLACE_SCRIPTS),$(TILE_FLOORPLAN_KEY))
+TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TILE_PLACE_KEY))
+
+TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(COMMON_SDC),$(TILE_ABSTRACT_KEY) $(DWF_MULTIPLIERS) $(DONT_USE_SYNTH))
+TOP_FLOORPLAN_KEY  := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/pdn.tcl,$(TOP_SYNTH_KEY) $(DONT_USE_PNR))
+TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
+
+stamp = $(BUILD)/$(1)/stamps/$(2)-$(3)
+
+# ----------------------------------------------------------------------------
+# Stage recipe: run, log, then leave the stamp of this key alone
+# ----------------------------------------------------------------------------
+define stage
+	@mkdir -p $(BUILD)/$(1)/stamps $(call logs,$(1))
+	@rm -f $(BUILD)/$(1)/stamps/$(2)-*
+	@echo "[$(1)] $(2), log in $(call logs,$(1))/$(2).log"
+	$(3) > $(call logs,$(1))/$(2).log 2>&1
+	@touch $@
+endef
+
+.PHONY: all tile top tile-synth tile-floorplan tile-place tile-abstract \
+        top-synth top-floorplan top-place tile-report top-report tile-check top-check
+
+all: tile top
+tile: tile-place tile-report tile-abstract
+top: top-place top-report
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+tile-synth: $(call stamp,dwf_tile,synth,$(TILE_SYNTH_KEY))
+$(call stamp,dwf_tile,synth,$(TILE_SYNTH_KEY)):
+	$(call stage,dwf_tile,synth,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_SYNTH)' clean_synth synth)
+
+tile-floorplan: $(call stamp,dwf_tile,floorplan,$(TILE_FLOORPLAN_KEY))
+$(call stamp,dwf_tile,floorplan,$(TILE_FLOORPLAN_KEY)): $(call stamp,dwf_tile,synth,$(TILE_SYNTH_KEY))
+	$(call stage,dwf_tile,floorplan,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' do-floorplan)
+
+tile-place: $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY))
+$(call stamp,dwf_tile,place,$(TILE_PLACE_KEY)): $(call stamp,dwf_tile,floorplan,$(TILE_FLOORPLAN_KEY))
+	$(call stage,dwf_tile,place,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' do-place)
+
+tile-abstract: $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY))
+$(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY)): $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY))
+	$(call stage,dwf_tile,abstract,for corner in slow fast; do \
+	  $(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' CORNERS=$$corner run \
+	    RUN_SCRIPT=$(DWF_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; done)
+
+# ----------------------------------------------------------------------------
+# Top, on the tile's placed abstract
+# ----------------------------------------------------------------------------
+top-synth: $(call stamp,dwf_top,synth,$(TOP_SYNTH_KEY))
+$(call stamp,dwf_top,synth,$(TOP_SYNTH_KEY)): $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY))
+	$(call stage,dwf_top,synth,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_SYNTH)' clean_synth synth)
+
+top-floorplan: $(call stamp,dwf_top,floorplan,$(TOP_FLOORPLAN_KEY))
+$(call stamp,dwf_top,floorplan,$(TOP_FLOORPLAN_KEY)): $(call stamp,dwf_top,synth,$(TOP_SYNTH_KEY))
+	$(call stage,dwf_top,floorplan,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-floorplan)
+
+top-place: $(call stamp,dwf_top,place,$(TOP_PLACE_KEY))
+$(call stamp,dwf_top,place,$(TOP_PLACE_KEY)): $(call stamp,dwf_top,floorplan,$(TOP_FLOORPLAN_KEY))
+	$(call stage,dwf_top,place,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-place)
+
+# ----------------------------------------------------------------------------
+# Reports, pictures and the floorplan check of a placed level
+# ----------------------------------------------------------------------------
+report = $(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE_PNR)' run \
+  RUN_SCRIPT=$(DWF_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+tile-report: tile-place
+	$(call report,dwf_tile) > $(call logs,dwf_tile)/report.log 2>&1
+top-report: top-place
+	$(call report,dwf_top) > $(call logs,dwf_top)/report.log 2>&1
+
+tile-check: tile-place
+	openroad -python -exit -threads 1 $(DWF_ROOT)/scripts/check_floorplan.py \
+	  --config $(TILE_CONFIG) --results $(call results,dwf_tile)
+top-check: top-place
+	openroad -python -exit -threads 1 $(DWF_ROOT)/scripts/check_floorplan.py \
+	  --config $(TOP_CONFIG) --results $(call results,dwf_top)

@@ -1,0 +1,167 @@
+// ============================================================================
+// egress.sv  Result collection from the tiles and egress port FIFO
+// ============================================================================
+
+module egress (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [7:0][63:0] result_data,
+  input  logic [7:0]       result_valid,
+  output logic [7:0]       result_ready,
+
+  output logic [63:0]      egress_data,
+  output logic             egress_first,
+  output logic             egress_valid,
+  input  logic             egress_ready,
+
+  output logic             group_done
+);
+
+  localparam int STORE_DEPTH = 3;
+  localparam int GROUP_WORDS = 768;
+
+  logic [2:0]  tile;
+  logic [2:0]  word;
+  logic [2:0]  tile_next;
+  logic        push;
+  logic [63:0] push_data;
+  logic        push_first;
+  logic        pop;
+  logic        out_load;
+  logic        bypass;
+  logic        store_push;
+  logic        store_pop;
+  logic [1:0]  store_count;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  total_next;
+  logic [9:0]  out_count;
+
+  logic [63:0] store_data  [STORE_DEPTH];
+  logic        store_first [STORE_DEPTH];
+
+  // ==========================================================================
+  // Tile order
+  // ==========================================================================
+
+  assign push       = result_valid[tile] && result_ready[tile];
+  assign push_data  = result_data[tile];
+  assign push_first = (word == 3'd0);
+  assign tile_next  = (push && (word == 3'd5)) ? tile + 3'd1 : tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile <= 3'd0;
+      word <= 3'd0;
+    end else if (push) begin
+      if (word == 3'd5) begin
+        word <= 3'd0;
+        tile <= tile + 3'd1;
+      end else begin
+        word <= word + 3'd1;
+      end
+    end
+  end
+
+  // Registered ready leaves room for the word that may arrive meanwhile
+  assign total_next = 3'(store_count) + 3'(egress_valid) + 3'(push) - 3'(pop);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      if (!rst_n)
+        result_ready[index] <= 1'b0;
+      else
+        result_ready[index] <= (tile_next == 3'(index)) && (total_next < 3'(STORE_DEPTH + 1));
+    end
+  end
+
+  // ==========================================================================
+  // Output register and store
+  // ==========================================================================
+
+  // egress_ready reaches only enables and counters, never a data select
+  assign pop        = egress_valid && egress_ready;
+  assign out_load   = pop || !egress_valid;
+  assign bypass     = out_load && (store_count == 2'd0);
+  assign store_pop  = out_load && (store_count != 2'd0);
+  assign store_push = push && !bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_valid  <= 1'b0;
+      store_count   <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+    end else begin
+      if (out_load)
+        egress_valid <= (store_count != 2'd0) || push;
+      store_count <= store_count + 2'(store_push) - 2'(store_pop);
+      if (store_push)
+        write_pointer <= (write_pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+      if (store_pop)
+        read_pointer <= (read_pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+    end
+  end
+
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk_in      (clk),
+    .enable      (store_pop || (bypass && push)),
+    .test_enable (scan_en),
+    .clk_out     (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (store_count != 2'd0) begin
+      egress_data  <= store_data[read_pointer];
+      egress_first <= store_first[read_pointer];
+    end else begin
+      egress_data  <= push_data;
+      egress_first <= push_first;
+    end
+  end
+
+  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_store
+    logic        store_clk;
+    logic [63:0] data;
+    logic        first;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (store_push && (write_pointer == 2'(index))),
+      .test_enable (scan_en),
+      .clk_out     (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      data  <= push_data;
+      first <= push_first;
+    end
+
+    assign store_data[index]  = data;
+    assign store_first[index] = first;
+  end
+
+  // ==========================================================================
+  // Group count
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count  <= 10'd0;
+      group_done <= 1'b0;
+    end else begin
+      group_done <= pop && (out_count == 10'(GROUP_WORDS - 1));
+      if (pop) begin
+        if (out_count == 10'(GROUP_WORDS - 1))
+          out_count <= 10'd0;
+        else
+          out_count <= out_count + 10'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,65 @@
+# ============================================================================
+# dwf_top.toml  Sign-off configuration of the block top
+# ============================================================================
+
+include  = "signoff/dwf_top.limits.toml"
+design   = "designs/dwf_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/dwf_top/results/asap7/dwf_top/base/1_2_yosys.v"
+odb   = "build/flow/dwf_top/results/asap7/dwf_top/base/6_final.odb"
+gds   = "build/flow/dwf_top/results/asap7/dwf_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dwf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dwf_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "dwf_tile"
+lef  = "build/flow/dwf_tile/results/asap7/dwf_tile/base/dwf_tile.lef"
+gds  = "build/flow/dwf_tile/results/asap7/dwf_tile/base/6_final.gds"
+lib  = { slow = "build/flow/dwf_tile/results/asap7/dwf_tile/base/dwf_tile_slow.lib", fast = "build/flow/dwf_tile/results/asap7/dwf_tile/base/dwf_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each raw reset enters only its domain's two-stage synchroniser"
+
+[[goal]]
+figure = "bench_tile_multipliers"
+min    = 4.0
+max    = 8.0

@@ -53,7 +53,7 @@ mutants:
 # ----------------------------------------------------------------------------
 early: tile-place top-synth
 	$(SIGNOFF) run signoff/dwf_tile.toml --early build/flow/dwf_tile/results/asap7/dwf_tile/base/3_place.odb
-	$(SIGNOFF) run signoff/dwf_top.toml --early build/flow/dwf_top/results/asap7/dwf_top/base/1_synth.v
+	$(SIGNOFF) run signoff/dwf_top.toml --early build/flow/dwf_top/results/asap7/dwf_top/base/1_2_yosys.v
 
 # ----------------------------------------------------------------------------
 # Continuous integration

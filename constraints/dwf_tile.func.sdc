@@ -39,20 +39,20 @@ set outside [at_mean_arrival core_clk]
 
 # Centre-facing inputs, launched by top registers in the band
 set centre_inputs [get_ports {core_rst_n scan_en scan_in[*] cmd_* net_* coef_* result_ready}]
-set_input_delay {*}$outside -max 240 $centre_inputs
+set_input_delay {*}$outside -max 330 $centre_inputs
 set_input_delay {*}$outside -min 0   $centre_inputs
 
 # Centre-facing outputs, captured by top registers in the band
 set centre_outputs [get_ports {scan_out[*] result_data[*] result_valid stack_free}]
-set_output_delay {*}$outside -max 240 $centre_outputs
+set_output_delay {*}$outside -max 270 $centre_outputs
 set_output_delay {*}$outside -min 0   $centre_outputs
 
 # SRAM read data, straight from the macros' rd_out pins
 set sram_inputs [get_ports {link_rdata[*] scratch_rdata[*]}]
-set_input_delay {*}$outside -max 380 $sram_inputs
+set_input_delay {*}$outside -max 440 $sram_inputs
 set_input_delay {*}$outside -min 0   $sram_inputs
 
 # SRAM controls and write data, to macro pins behind hold buffers
 set sram_outputs [get_ports {link_ce link_addr[*] scratch_ce scratch_we scratch_addr[*] scratch_wdata[*]}]
-set_output_delay {*}$outside -max 310 $sram_outputs
+set_output_delay {*}$outside -max 400 $sram_outputs
 set_output_delay {*}$outside -min 0   $sram_outputs

@@ -298,7 +298,8 @@ above zero is decremented, and a count of zero addresses this node: the node
 sets the done bit, performs the access, and for a read replaces the four data
 bytes with the register value. A write takes effect when its sixth byte has
 been received. A frame cut short by a cycle with ``ring_in_valid`` low is
-forwarded as received and is not acted on.
+not acted on. Its bytes are forwarded with the changes above, since byte 0
+leaves the node before the cut is seen.
 
 6.2 Registers
 -------------
@@ -350,10 +351,11 @@ starts after it. A COEF_DATA write whose frame ends at least 40 ns before
 7. Resets
 =========
 
-A domain is in reset from the second rising edge of its clock after its
-reset input falls until the second rising edge after it rises. The minimum
-lengths below clear every synchroniser, pipeline and handshake of the
-domain.
+Each reset input passes two synchroniser stages, and the core's reset one
+more distribution stage. A domain is therefore in reset from at most the
+third rising edge of its clock after its reset input falls until at most the
+third rising edge after it rises. The minimum lengths below clear every
+synchroniser, pipeline and handshake of the domain.
 
 ============ ================= ====================================================
 Reset        Minimum low time  Effect

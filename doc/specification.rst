@@ -134,9 +134,12 @@ input, so 11 bits never overflow.
 ------------
 
 The sweep inverts the cyclic bidiagonal fifth-dimension operator of one site.
-With the diagonal *d*, the off-diagonal *c* and the mass *m*, the operator
-couples slice *s* of the upper half to slice s - 1 and slice 0 to slice 15
-through -m, and the lower half to slice s + 1 and slice 15 to slice 0. Its LU
+With the diagonal *d*, the coupling *c* and the mass *m*, the operator acts
+on each component of the upper half as
+(M psi)\ :sub:`s` = d psi\ :sub:`s` - c psi\ :sub:`s-1` for s = 1 to 15 and
+(M psi)\ :sub:`0` = d psi\ :sub:`0` + mc psi\ :sub:`15`, and on each component of
+the lower half as (M psi)\ :sub:`s` = d psi\ :sub:`s` - c psi\ :sub:`s+1` for
+s = 0 to 14 and (M psi)\ :sub:`15` = d psi\ :sub:`15` + mc psi\ :sub:`0`. Its LU
 factors are applied with four coefficients a slice, l\ :sub:`s`,
 p\ :sub:`s`, q\ :sub:`s` and r\ :sub:`s` (interface document, section 2.3).
 X\ :sub:`s,k` is component *k* of the hop result of slice *s*.
@@ -172,8 +175,9 @@ For the operator above, the factors give l\ :sub:`s` = -c/d,
 p\ :sub:`s` = -(mc/d)(c/d)\ :sup:`s`, r\ :sub:`s` = 1/d for s < 15,
 r\ :sub:`15` = 1/(d + mc(c/d)\ :sup:`15`) and
 q\ :sub:`s` = mc(c/d)\ :sup:`s` r\ :sub:`s` r\ :sub:`15`. The host computes
-and rounds them. The reference model checks that the sweep inverts the
-operator within its rounding.
+and rounds them. The entries l\ :sub:`15`, p\ :sub:`15` and q\ :sub:`15` are
+never read. The reference model checks that the sweep inverts the operator
+within its rounding.
 
 3. Throughput and latency
 =========================
@@ -315,7 +319,8 @@ The coefficients are read from the tile's own copy in the scratch (section
 4.4 Scratch map
 ---------------
 
-Each tile has one 256 x 64 scratch macro, mapped as below.
+Each tile has one 256 x 64 scratch macro, mapped as below. A spinor takes
+six words in the layout of the egress (interface document, section 2.1).
 
 =========== ==================================================================
 Words       Content
@@ -445,3 +450,79 @@ inside the tile, and the skew budget of 100 ps as 40 ps inside a tile and
 The static drop of 3% a rail is split as 1.0% inside the tile and 2.0% at
 the top. The SRAMs are taken at 2.0 mW (256 x 128), 1.2 mW (256 x 64) and
 0.3 mW (64 x 28). At most 32% of the cells of each level are SLVT.
+
+9. Verification
+===============
+
+9.1 Reference model
+-------------------
+
+The reference model (``model/dwf_model.py``) is a bit-exact Python
+description of the block, written from section 2 and the interface document.
+It uses only Python integers and exact fractions, so every sum that this
+document calls exact is exact in the model. It covers the spinor, link and
+coefficient layouts, repacking, the hop as the integer A\ :sub:`k`, round16,
+the LU sweep and the coefficients from (d, c, m) rounded to Q2.26. At block
+level it parses packets, keeps the slot states, use counts and the two-entry
+queue, and runs groups in descriptor order. Every ordering rule of the
+interface is deterministic, so the model gives the exact egress sequence and
+``packet_error`` for any timing of the ports. A stream that would stop the
+ingress is reported as a deadlock.
+
+The model tests (``tests/model/test_model.py``) check the model against
+independent arithmetic: the hop against the chiral-basis gamma matrices,
+repacking and round16 at their edges, the sweep against the operator of
+section 2.5 within the propagated rounding error, the -0.6 recursion against
+exact arithmetic, and the corner products 2\ :sup:`20`, 3 and -2\ :sup:`20`.
+
+9.2 Cases
+---------
+
+The testbench reads cases that ``model/gen_cases.py`` generates from fixed
+seeds into ``tests/cases``. They are listed below.
+
+================ ===================================================================
+Case             Content
+================ ===================================================================
+traffic          Random stacks and link sets, two groups with random permutations
+workload         2 x 2 x 2 cross-section streamed along t, eight groups, full reuse
+exponents        Exponent spreads of 0 to 255, rounding ties, flush, saturation,
+                 cancellation and the corner correction
+reuse            Descriptors ahead of their data, use counts of 2 and 3, multicast
+errors           Dropped and cut-short packets around one valid group
+sweep_precision  Coefficient -0.6 with slice values at 0.9 of full scale
+single           One group, with a second coefficient table to tell a complete
+                 coefficient write from one that did not happen
+================ ===================================================================
+
+9.3 Testbench
+-------------
+
+The self-checking testbench (``tb/dwf_top_tb.sv``) was written from this
+document and the interface document. Every run compares every egress word and
+``egress_first`` flag with the model's expected stream, waits for
+``seq_done`` and has a watchdog. The runs are listed below.
+
+=============== ===========================================================================
+Run             Content
+=============== ===========================================================================
+traffic         Ordinary traffic with random ingress pauses and egress back-pressure
+workload        Sustained workload; prints ``FIGURE site_slice_cycles`` and
+                ``FIGURE tile_multipliers`` and gives the activity for power
+exponents       Exponent spreads, ties, cancelling directions, saturation and flush
+reuse           Descriptors ahead of data, stack reuse, pauses inside stack rows and a
+                long-held egress
+stall           ``seq_stall`` raised and lowered at random during traffic
+core_reset      Core reset in mid-packet at its minimum length, leftover packets of
+                the aborted pass, a transfer in the first cycle after the reset
+ring_reset      Ring reset during a pass, a frame in the first cycle after it, and a
+                ring reset in each ring cycle of a coefficient transfer
+both_resets     Both resets together at their minimum lengths from a random state
+coef            Coefficient writes during a pass, a write just before ``seq_start``,
+                status bits, ring forwarding and cut frames
+errors          Dropped packets and ``packet_error``
+precision       The -0.6 sweep case
+=============== ===========================================================================
+
+The steady-state rate is measured from the first egress word of group 1 to
+that of group 6, divided by the 640 site-slices in between.

@@ -2,10 +2,7 @@
 # floorplan.py  Outline, pin order and macro placement of both levels
 # ============================================================================
 #
-# Run by the flow as: openroad -python -exit floorplan.py LEVEL DATABASE OUTDIR
-# on the scan-inserted netlist. It writes OUTDIR/outline.tcl, which sets the
-# die and core before initialize_floorplan, and OUTDIR/placement.tcl, which
-# places the pins, the macros and the placement blockages afterwards.
+#   openroad -python -exit floorplan.py LEVEL SCAN_NETLIST.odb OUTDIR
 
 import math
 import os
@@ -23,7 +20,7 @@ PIN_LENGTH = 0.192
 # Fixed sizes of the top level, in um
 MACRO_HALO = 2.0
 TILE_CHANNEL = 10.08
-SRAM_CHANNEL = 12.0
+SRAM_CHANNEL = 11.984
 COLUMN_GAP = 4.08
 BANK_CHANNEL = 14.4
 BAND_MARGIN = 8.0
@@ -39,6 +36,10 @@ def setting(name, default=None):
 
 def snap_down(value, pitch, offset=0.0):
     return math.floor((value - offset) / pitch + 1e-9) * pitch + offset
+
+
+def snap_up(value, pitch, offset=0.0):
+    return math.ceil((value - offset) / pitch - 1e-9) * pitch + offset
 
 
 def snap_near(value, pitch, offset=0.0):
@@ -202,7 +203,7 @@ def plan_tile(netlist):
     edge_pins(netlist, setting("DWF_PINS_WEST"), "west",
               (height - span) / 2, (height + span) / 2, lines, placed)
     check_all_placed(netlist, placed)
-    return outline, lines
+    return outline, lines, []
 
 
 # ----------------------------------------------------------------------------
@@ -254,17 +255,21 @@ def plan_top(netlist):
     lines = []
 
     def place(inst, x, y, orientation):
-        x, y = snap_down(x, TRACK_PITCH), snap_down(y, TRACK_PITCH)
+        x, y = snap_up(x, TRACK_PITCH), snap_up(y, TRACK_PITCH)
         lines.append(f"place_macro -macro_name {{{inst.getName()}}} "
                      f"-location {{{um(x)} {um(y)}}} -orientation {orientation}")
         lines.append(f"[[ord::get_db_block] findInst {{{inst.getName()}}}] setPlacementStatus FIRM")
 
+    # Core as initialize_floorplan will cut it into whole rows and sites
+    core_right = margin + math.floor((side - 2 * margin) / netlist.site_width) * netlist.site_width
+    core_top = margin + math.floor((side - 2 * margin) / netlist.row_height) * netlist.row_height
+
     # Tile rows: north row 0 to 3 and south row 4 to 7, west to east, each
     # mirrored so that its own south edge faces the band and its own west
     # edge faces the SRAM block at its end of the row
-    south_y = margin
-    north_y = side - margin - tile_height
-    first_x = margin + column
+    south_y = snap_up(margin, TRACK_PITCH)
+    north_y = snap_down(core_top - tile_height, TRACK_PITCH)
+    first_x = snap_up(margin + column, TRACK_PITCH)
     lines.append("# tiles")
     for number, tile in enumerate(tiles):
         row, slot = divmod(number, 4)
@@ -285,9 +290,9 @@ def plan_top(netlist):
         row_y = north_y if row == 0 else south_y
         pair_y = row_y + (tile_height - 2 * sram_height) / 2
         if east:
-            block_x = side - margin - block_width
+            block_x = snap_down(core_right - block_width, TRACK_PITCH)
         else:
-            block_x = margin
+            block_x = snap_up(margin, TRACK_PITCH)
         left = (not inner) if not east else inner
         x = block_x if left else block_x + sram_width + SRAM_CHANNEL
         orientation = "MY" if left else "R0"
@@ -312,14 +317,15 @@ def plan_top(netlist):
             place(bank, x, bank_y, "R0")
     place(tables[0], (side - table_width) / 2, band_y + (band - table_height) / 2, "R0")
 
-    # Top cells only in the band and the SRAM columns
-    lines.append("# placement blockages over the tile rows and their channels")
+    # Top cells only in the band and the SRAM columns. The blockages go in
+    # after macro placement, whose fit check would count them as full.
+    blockages = ["# placement blockages over the tile rows and their channels"]
     dbu = netlist.dbu
     row_x0 = first_x - MACRO_HALO
     row_x1 = first_x + 3 * (tile_width + TILE_CHANNEL) + tile_width + MACRO_HALO
     for low, high in ((0.0, margin + tile_height), (side - margin - tile_height, side)):
         box = [round(value * dbu) for value in (row_x0, low, row_x1, high)]
-        lines.append(f"odb::dbBlockage_create [ord::get_db_block] {box[0]} {box[1]} {box[2]} {box[3]}")
+        blockages.append(f"odb::dbBlockage_create [ord::get_db_block] {box[0]} {box[1]} {box[2]} {box[3]}")
 
     # Pins: clocks and ring at the southwest corner, ingress west, egress east
     lines.append("# pins")
@@ -328,7 +334,7 @@ def plan_top(netlist):
     edge_pins(netlist, setting("DWF_PINS_WEST"), "west", band_y + 2.0, band_y + band - 2.0, lines, placed)
     edge_pins(netlist, setting("DWF_PINS_EAST"), "east", band_y + 2.0, band_y + band - 2.0, lines, placed)
     check_all_placed(netlist, placed)
-    return outline, lines
+    return outline, lines, blockages
 
 
 # ----------------------------------------------------------------------------
@@ -338,14 +344,16 @@ def main():
     level, database, out_dir = sys.argv[1:4]
     netlist = Netlist(database)
     if level == setting("DWF_TILE_MASTER", "dwf_tile"):
-        outline, lines = plan_tile(netlist)
+        outline, lines, blockages = plan_tile(netlist)
     else:
-        outline, lines = plan_top(netlist)
+        outline, lines, blockages = plan_top(netlist)
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "outline.tcl"), "w") as handle:
         handle.write("\n".join(outline) + "\n")
     with open(os.path.join(out_dir, "placement.tcl"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(out_dir, "blockages.tcl"), "w") as handle:
+        handle.write("\n".join(blockages) + "\n")
 
 
 main()

@@ -11,7 +11,6 @@ DWF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(DWF_ROOT)/build/flow
 NUM_CORES ?= 4
-DWF_MULTIPLIERS ?= 6
 PYTHON    ?= python3
 
 # Yosys abc hangs with a long TMPDIR
@@ -46,7 +45,7 @@ DONT_USE_PNR   := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 # ----------------------------------------------------------------------------
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(DWF_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-  NUM_CORES=$(NUM_CORES) DWF_MULTIPLIERS=$(DWF_MULTIPLIERS) \
+  NUM_CORES=$(NUM_CORES) \
   DWF_TILE_FILES='$(DWF_TILE_FILES)' DWF_TOP_FILES='$(DWF_TOP_FILES)'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -58,19 +57,19 @@ key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 # Stage keys
 # ----------------------------------------------------------------------------
 COMMON_SDC := $(DWF_ROOT)/constraints/dwf_tile.func.sdc $(DWF_ROOT)/constraints/dwf_top.func.sdc
-FLOORPLAN_SCRIPTS := $(DWF_ROOT)/flow/floorplan.py $(wildcard $(DWF_ROOT)/flow/common/*floorplan.tcl) \
-  $(DWF_ROOT)/flow/common/scan_swap.tcl $(DWF_ROOT)/flow/common/layer_rc.tcl
+FLOORPLAN_SCRIPTS := $(DWF_ROOT)/flow/floorplan.py \
+  $(addprefix $(DWF_ROOT)/flow/common/,pre_floorplan.tcl post_floorplan.tcl post_macro_place.tcl scan_swap.tcl layer_rc.tcl)
 PLACE_SCRIPTS := $(DWF_ROOT)/flow/common/scan_stitch.tcl
 
 TILE_CONFIG := $(DWF_ROOT)/flow/dwf_tile/config.mk
 TOP_CONFIG  := $(DWF_ROOT)/flow/dwf_top/config.mk
 
-TILE_SYNTH_KEY     := $(call key,$(DWF_TILE_FILES) $(TILE_CONFIG) $(DWF_ROOT)/flow/dwf_tile/flow.sdc $(COMMON_SDC),$(DWF_MULTIPLIERS) $(DONT_USE_SYNTH))
+TILE_SYNTH_KEY     := $(call key,$(DWF_TILE_FILES) $(TILE_CONFIG) $(DWF_ROOT)/flow/dwf_tile/flow.sdc $(COMMON_SDC),$(DONT_USE_SYNTH))
 TILE_FLOORPLAN_KEY := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_tile/pdn.tcl,$(TILE_SYNTH_KEY) $(DONT_USE_PNR))
 TILE_PLACE_KEY     := $(call key,$(PLACE_SCRIPTS),$(TILE_FLOORPLAN_KEY))
 TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TILE_PLACE_KEY))
 
-TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(COMMON_SDC),$(TILE_ABSTRACT_KEY) $(DWF_MULTIPLIERS) $(DONT_USE_SYNTH))
+TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl $(COMMON_SDC),$(TILE_ABSTRACT_KEY) $(DONT_USE_SYNTH))
 TOP_FLOORPLAN_KEY  := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/pdn.tcl,$(TOP_SYNTH_KEY) $(DONT_USE_PNR))
 TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
 
@@ -88,11 +87,12 @@ define stage
 endef
 
 .PHONY: all tile top tile-synth tile-floorplan tile-place tile-abstract \
-        top-synth top-floorplan top-place tile-report top-report tile-check top-check
+        top-synth top-floorplan top-place tile-report top-report tile-image top-image \
+        tile-check top-check
 
 all: tile top
-tile: tile-place tile-report tile-abstract
-top: top-place top-report
+tile: tile-place tile-report tile-image tile-abstract
+top: top-place top-report top-image
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -147,3 +147,15 @@ tile-check: tile-place
 top-check: top-place
 	openroad -python -exit -threads 1 $(DWF_ROOT)/scripts/check_floorplan.py \
 	  --config $(TOP_CONFIG) --results $(call results,dwf_top)
+
+image = openroad -python -exit -threads 1 $(DWF_ROOT)/flow/common/dump_shapes.py \
+    $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place_shapes.txt && \
+  klayout -zz -r $(DWF_ROOT)/flow/common/save_image.py -rd shapes=$(BUILD)/$(1)/place_shapes.txt \
+    -rd out=$(DWF_ROOT)/doc/images/$(1)_place.png -rd width=$(2) -rd height=$(3)
+
+tile-image: tile-place
+	@mkdir -p $(DWF_ROOT)/doc/images
+	$(call image,dwf_tile,800,1600)
+top-image: top-place
+	@mkdir -p $(DWF_ROOT)/doc/images
+	$(call image,dwf_top,1600,1600)

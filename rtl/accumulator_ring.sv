@@ -116,13 +116,40 @@ module accumulator_ring #(
     term_last  <= in_last;
   end
 
+  // Parallel-prefix half adder
+  // Written as a Kogge-Stone tree, because the adder generated from a plain
+  // sum is mapped to long carry chains at this width.
+  function automatic logic [HIGH:0] prefix_add(
+    input logic [HIGH-1:0] a,
+    input logic [HIGH-1:0] b,
+    input logic            carry_in
+  );
+    logic [HIGH-1:0] half_sum;
+    logic [HIGH-1:0] carry_generate;
+    logic [HIGH-1:0] carry_propagate;
+
+    half_sum          = a ^ b;
+    carry_generate    = a & b;
+    carry_propagate   = half_sum;
+    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+
+    for (int d = 1; d < HIGH; d = 2 * d) begin
+      carry_generate  = carry_generate | (carry_propagate & (carry_generate << d));
+      carry_propagate = carry_propagate & ((carry_propagate << d) | ~({HIGH{1'b1}} << d));
+    end
+
+    return {carry_generate[HIGH-1], half_sum ^ {carry_generate[HIGH-2:0], carry_in}};
+  endfunction
+
   // Lane adders: lower half on the way in, upper half one position later
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      logic [HIGH:0] low_wide;
       low_addend[l]  = term_first[l] ? '0 : ring[(l * SPACING + 11) % 12][LOW-1:0];
       high_addend[l] = upper_first[l] ? '0 : ring[l * SPACING][WIDTH-1:LOW];
-      low_sum[l]     = {1'b0, low_addend[l]} + {1'b0, term_value[l][LOW-1:0]};
-      high_sum[l]    = high_addend[l] + upper_value[l] + HIGH'(upper_carry[l]);
+      low_wide       = prefix_add(HIGH'(low_addend[l]), HIGH'(term_value[l][LOW-1:0]), 1'b0);
+      low_sum[l]     = low_wide[LOW:0];
+      high_sum[l]    = HIGH'(prefix_add(high_addend[l], upper_value[l], upper_carry[l]));
     end
   end
 

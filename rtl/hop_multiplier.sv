@@ -43,6 +43,35 @@ module hop_multiplier #(
   logic [2:0][4:0]                  pipe_step;
   info_t [2:0]                      pipe_info;
 
+  // Three-operand add: one row of full adders, then a carry select over
+  // blocks of nine bits
+  function automatic logic [33:0] add_three(
+    input logic [33:0] x,
+    input logic [33:0] y,
+    input logic [33:0] z,
+    input logic        carry_in
+  );
+    logic [35:0] partial_sum;
+    logic [35:0] partial_carry;
+    logic [35:0] total;
+    logic [9:0]  sum_zero;
+    logic [9:0]  sum_one;
+    logic        carry;
+
+    partial_sum   = 36'(x ^ y ^ z);
+    partial_carry = 36'({(x & y) | (x & z) | (y & z), carry_in});
+    carry         = 1'b0;
+
+    for (int k = 0; k < 4; k++) begin
+      sum_zero = {1'b0, partial_sum[9 * k +: 9]} + {1'b0, partial_carry[9 * k +: 9]};
+      sum_one  = {1'b0, partial_sum[9 * k +: 9]} + {1'b0, partial_carry[9 * k +: 9]} + 10'd1;
+      total[9 * k +: 9] = carry ? sum_one[8:0] : sum_zero[8:0];
+      carry = carry ? sum_one[9] : sum_zero[9];
+    end
+
+    return total[33:0];
+  endfunction
+
   // Job counter, step 0 in the job_start cycle
   assign issue = job_start | running;
   assign step  = job_start ? 5'd0 : count;
@@ -249,12 +278,17 @@ module hop_multiplier #(
       product_pair <= delay_pair;
     end
 
+    // The difference is taken as the ones' complement plus one
     always_comb begin
       for (int u = 0; u < UNITS; u++) begin
-        real_next[u] = ((product_term == 2'd0) ? 34'sd0 : real_sum[u])
-                     + 34'($signed(product[4 * u])) - 34'($signed(product[4 * u + 1]));
-        imag_next[u] = ((product_term == 2'd0) ? 34'sd0 : imag_sum[u])
-                     + 34'($signed(product[4 * u + 2])) + 34'($signed(product[4 * u + 3]));
+        real_next[u] = add_three((product_term == 2'd0) ? 34'd0 : real_sum[u],
+                                 34'($signed(product[4 * u])),
+                                 ~34'($signed(product[4 * u + 1])),
+                                 1'b1);
+        imag_next[u] = add_three((product_term == 2'd0) ? 34'd0 : imag_sum[u],
+                                 34'($signed(product[4 * u + 2])),
+                                 34'($signed(product[4 * u + 3])),
+                                 1'b0);
       end
     end
 

@@ -56,6 +56,8 @@ module repack #(
   logic   [3:0][14:0]               mantissa;
   logic                             last_word;
   logic                             pending_last;
+  logic                             start;
+  entry_t [3:0]                     current;
 
   // RNE of (window + sticky) / 2^shift fits in 15 bits; rounding can only
   // carry the largest positive quotient out of range
@@ -210,7 +212,7 @@ module repack #(
       word     <= '0;
       exponent <= '0;
     end else begin
-      if (!active && !wr_valid && full[bank]) begin
+      if (start) begin
         active   <= 1'b1;
         word     <= '0;
         exponent <= largest[bank][8] ? 8'd255 : largest[bank][7:0];
@@ -226,9 +228,39 @@ module repack #(
     end
   end
 
+  // Entries of the next word, taken a cycle ahead
+  // A component stored in the same cycle is taken from the input, so the
+  // copy always equals the store. The bank cannot change between a start
+  // and the last word, and the late write handshake only picks among the
+  // three candidates.
+  function automatic entry_t stored(input logic [4:0] index);
+    entry_t item;
+    item = entries[bank][index];
+    for (int i = 0; i < INPUTS; i++) begin
+      if (in_valid[i] && (BANKS == 1 || in_bank[i] == bank) && in_index[i] == index) begin
+        item = '{window: in_window[i], base: in_base[i], sticky: in_sticky[i], extra: extra[i]};
+      end
+    end
+    return item;
+  endfunction
+
+  assign start = !active && !wr_valid && full[bank];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (start) begin
+        current[j] <= stored(5'(j));
+      end else if (advance) begin
+        current[j] <= stored(5'(4 * (word + 3'd1) + j));
+      end else begin
+        current[j] <= stored(5'(4 * word + j));
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      mantissa[j] = convert(entries[bank][4 * word + j], exponent);
+      mantissa[j] = convert(current[j], exponent);
     end
     case (word)
       3'd0:    nibble = exponent[3:0];

@@ -62,7 +62,9 @@ module scheduler #(
 
   localparam int DIRECTION_CYCLES = 72 / MULTIPLIERS;
 
-  // Counted from the last issue decision to the release cycle
+  // Cycles from the last issue decision to the release. The spinor slots are
+  // released after the last bank read, the link slots 16 cycles after the
+  // last command reaches the tile pins.
   localparam logic [4:0] SPINOR_RELEASE_DELAY = 5'd3;
   localparam logic [4:0] LINK_RELEASE_DELAY   = 5'd17;
 

@@ -14,6 +14,7 @@ module sweep_lane #(
   input  logic [11:0]          in_exponent_a,
   input  logic [27:0]          in_coef_b,
   input  logic [15:0]          in_mantissa_b,
+  input  logic                 in_increment_b,
   input  logic [11:0]          in_exponent_b,
   input  logic                 in_zero_b,
   output logic                 product_valid,
@@ -51,20 +52,22 @@ module sweep_lane #(
 
   // A zero product never sets the exponent
   assign zero_a = (in_coef_a == 28'd0) || (in_mantissa_a == 16'd0);
-  assign zero_b = in_zero_b || (in_coef_b == 28'd0) || (in_mantissa_b == 16'd0);
+  assign zero_b = in_zero_b || (in_coef_b == 28'd0) || (in_mantissa_b == (in_increment_b ? 16'hFFFF : 16'd0));
 
   mult_28x16 u_multiplier_a (
-    .clk     (clk),
-    .a       (in_coef_a),
-    .b       (in_mantissa_a),
-    .product (product_a)
+    .clk         (clk),
+    .a           (in_coef_a),
+    .b           (in_mantissa_a),
+    .b_increment (1'b0),
+    .product     (product_a)
   );
 
   mult_28x16 u_multiplier_b (
-    .clk     (clk),
-    .a       (in_coef_b),
-    .b       (in_mantissa_b),
-    .product (product_b)
+    .clk         (clk),
+    .a           (in_coef_b),
+    .b           (in_mantissa_b),
+    .b_increment (in_increment_b),
+    .product     (product_b)
   );
 
   // Multiply stage 1

@@ -75,7 +75,20 @@ module sweep_round #(
   end
 
   // Add: the big product has no bits below position 44
-  assign upper_sum = align_big + align_small[87:44];
+  // Carry select over four blocks, because the normaliser follows in the
+  // same cycle.
+  always_comb begin
+    logic [11:0] sum_zero;
+    logic [11:0] sum_one;
+    logic        carry;
+    carry = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      sum_zero = {1'b0, align_big[11 * k +: 11]} + {1'b0, align_small[44 + 11 * k +: 11]};
+      sum_one  = {1'b0, align_big[11 * k +: 11]} + {1'b0, align_small[44 + 11 * k +: 11]} + 12'd1;
+      upper_sum[11 * k +: 11] = carry ? sum_one[10:0] : sum_zero[10:0];
+      carry = carry ? sum_one[11] : sum_zero[11];
+    end
+  end
   assign total     = {upper_sum, align_small[43:0], align_sticky};
 
   normalizer #(

@@ -72,6 +72,7 @@ module sweep_unit (
   logic [1:0][15:0]     lane_mantissa_b;
   logic [1:0][11:0]     lane_exponent_b;
   logic [1:0]           lane_zero_b;
+  logic [1:0]           lane_increment_b;
   logic [1:0][TAG_WIDTH-1:0] lane_tag;
 
   logic [1:0]                 product_valid;
@@ -296,9 +297,12 @@ module sweep_unit (
         if (rd_tag[2:0] == 3'd1) begin
           exponent_high[rd_tag[4]] <= rd_data[63:60];
         end
+        // Y_15 is stored as the ones' complement of the value, and the lane
+        // multiplier adds the one. A full negation here would sit behind the
+        // late scratch read data.
         if (rd_tag[3]) begin
           for (int j = 0; j < 4; j++) begin
-            y15_mantissa[4 * rd_tag[1:0] + j] <= -16'($signed(rd_data[15 * j +: 15]));
+            y15_mantissa[4 * rd_tag[1:0] + j] <= ~16'($signed(rd_data[15 * j +: 15]));
           end
           if (rd_tag[2:0] == 3'd0) begin
             y15_exponent[3:0] <= rd_data[63:60];
@@ -351,11 +355,13 @@ module sweep_unit (
         lane_mantissa_b[l] = lane_forward[l] ? recursion_mantissa[lane_index[l]] : y15_mantissa[lane_index[l]];
         lane_exponent_b[l] = lane_forward[l] ? recursion_exponent[lane_index[l]] : 12'(y15_exponent);
         lane_zero_b[l]     = lane_forward[l] ? (lane_slice[l] == 4'd0) : (lane_slice[l] == 4'd15);
+        lane_increment_b[l] = !lane_forward[l];
       end else begin
         lane_coef_b[l]     = lane_forward[l] ? ((lane_slice[l] == 4'd15) ? ONE : coef_lower[parity[0]]) : coef_lower[parity[0]];
         lane_mantissa_b[l] = lane_forward[l] ? lane_mantissa[l] : recursion_mantissa[lane_index[l]];
         lane_exponent_b[l] = lane_forward[l] ? 12'(lane_exponent[l]) : recursion_exponent[lane_index[l]];
         lane_zero_b[l]     = lane_forward[l] || (lane_slice[l] == 4'd15);
+        lane_increment_b[l] = 1'b0;
       end
     end
   end
@@ -395,24 +401,25 @@ module sweep_unit (
     sweep_lane #(
       .TAG_WIDTH (TAG_WIDTH)
     ) u_lane (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .in_valid      (lane_issue[l]),
-      .in_tag        (lane_tag[l]),
-      .in_coef_a     (lane_coef_a[l]),
-      .in_mantissa_a (lane_mantissa[l]),
-      .in_exponent_a (12'(lane_exponent[l])),
-      .in_coef_b     (lane_coef_b[l]),
-      .in_mantissa_b (lane_mantissa_b[l]),
-      .in_exponent_b (lane_exponent_b[l]),
-      .in_zero_b     (lane_zero_b[l]),
-      .product_valid (product_valid[l]),
-      .product_tag   (product_tag[l]),
-      .product_b     (product_b[l]),
-      .out_valid     (result_valid[l]),
-      .out_tag       (result_tag[l]),
-      .out_mantissa  (result_mantissa[l]),
-      .out_exponent  (result_exponent[l])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .in_valid       (lane_issue[l]),
+      .in_tag         (lane_tag[l]),
+      .in_coef_a      (lane_coef_a[l]),
+      .in_mantissa_a  (lane_mantissa[l]),
+      .in_exponent_a  (12'(lane_exponent[l])),
+      .in_coef_b      (lane_coef_b[l]),
+      .in_mantissa_b  (lane_mantissa_b[l]),
+      .in_increment_b (lane_increment_b[l]),
+      .in_exponent_b  (lane_exponent_b[l]),
+      .in_zero_b      (lane_zero_b[l]),
+      .product_valid  (product_valid[l]),
+      .product_tag    (product_tag[l]),
+      .product_b      (product_b[l]),
+      .out_valid      (result_valid[l]),
+      .out_tag        (result_tag[l]),
+      .out_mantissa   (result_mantissa[l]),
+      .out_exponent   (result_exponent[l])
     );
 
     assign result_seq[l]   = result_tag[l][17:12];

@@ -300,7 +300,7 @@ def check_macros(report, targets, settings, block):
         row_boxes.append((boxes[0].xMin(), min(box.yMin() for box in boxes),
                           boxes[-1].xMax(), max(box.yMax() for box in boxes)))
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
+        if inst.getMaster().getType() != "CORE" or not inst.isPlaced():
             continue
         x, y = inst.getLocation()
         for x0, y0, x1, y1 in row_boxes:

@@ -22,6 +22,45 @@ name = "shift"
 sdc  = ["constraints/dwf_tile.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets, derived from the top's (specification, section 4.1)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["core_rst_n", "scan_en", "scan_in*", "cmd_*", "net_*", "coef_*", "result_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["scan_out*", "result_data*", "result_valid", "stack_free"]
+modes     = ["func"]
+output_ns = [0.0, 0.270]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["link_rdata*", "scratch_rdata*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.440]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["link_ce", "link_addr*", "scratch_ce", "scratch_we", "scratch_addr*", "scratch_wdata*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+# ----------------------------------------------------------------------------
 # Scan added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -833,14 +833,18 @@ module dwf_top_tb;
     end
   endtask
 
-  task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
+  task automatic ring_read_with(input logic [7:0] address, input logic [31:0] filler, output logic [31:0] value);
     int          number = ring_frames_in;
     logic [47:0] reply;
-    ring_frame(ring_head(0, 1'b0, 1'b0), address, 32'($urandom), 6, 1);
+    ring_frame(ring_head(0, 1'b0, 1'b0), address, filler, 6, 1);
     ring_reply(number, reply);
     if (reply[7:0] !== 8'h20 || reply[15:8] !== address)
       fail($sformatf("read of register %h: reply starts %h %h", address, reply[7:0], reply[15:8]));
     value = reply[47:16];
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
+    ring_read_with(address, 32'($urandom), value);
   endtask
 
   task automatic check_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask,
@@ -1589,6 +1593,7 @@ module dwf_top_tb;
   endtask
 
   task automatic test_errors();
+    logic [31:0] value;
     load_case("errors", 1'b0);
     watchdog_cycles = 30000;
     power_up();
@@ -1603,6 +1608,14 @@ module dwf_top_tb;
     run_passes(20000);
     feed_wait();
     check_status(5'b00010, "status after the errors case");
+
+    // Read frames carry data bytes that the node must ignore, so a STATUS
+    // read with every clear bit set leaves the flags as they are
+    ring_read_with(REG_STATUS, 32'hffffffff, value);
+    repeat (24)
+      @(negedge ring_clk);
+    check_status(5'b00010, "status after a STATUS read with all data bits set");
+
     ring_write(REG_STATUS, 32'h00000002);
     repeat (12)
       @(negedge ring_clk);

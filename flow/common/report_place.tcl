@@ -2,6 +2,8 @@
 # report_place.tcl  Placed timing at the slow corner, cells and a picture
 # ============================================================================
 
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(DWF_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
@@ -50,12 +52,21 @@ puts $report [format "Cell area         %.1f um2" $area]
 puts $report [format "Core area         %.1f um2" $core_area]
 
 # Setup at the slow corner, functional mode
-puts $report [format "Worst setup slack %.1f ps (slow)" [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner slow] max]]]
-puts $report [format "Total negative    %.1f ps (slow)" [sta::time_sta_ui [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]]]
 close $report
+sta::redirect_file_append_begin $report_file
+puts "\nSetup at the slow corner, functional mode"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+sta::redirect_file_end
 
-report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
-  -format end >> $report_file
-report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew} \
+# Worst paths by start and end point, for re-pipelining
+set report [open $report_file a]
+puts $report "\nWorst paths at the slow corner (slack ps, start point -> end point)"
+foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  puts $report [format "%8.1f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
+report_checks -scenes slow -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
   -digits 1 >> $report_file
 puts [exec cat $report_file]

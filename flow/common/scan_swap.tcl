@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     }
     [$scan_inst findITerm SE] connect $enable_net
     incr swapped
-  } elseif {[$master isSequential] && ![string match ICG* $name]} {
+  } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* $name]} {
     lappend kept "[$inst getName] ($name)"
   }
 }

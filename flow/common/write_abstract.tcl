@@ -7,8 +7,10 @@
 if {[llength $::env(CORNERS)] != 1} {
   error "write_abstract: run with exactly one corner, not '$::env(CORNERS)'"
 }
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
@@ -22,7 +24,7 @@ set_clock_latency -source 0 [all_clocks]
 
 set out_dir $::env(DWF_ABSTRACT_DIR)
 file mkdir $out_dir
-write_timing_model -scene $corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -scene $view_corner $out_dir/$::env(DESIGN_NAME)_$view_corner.lib
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
 }

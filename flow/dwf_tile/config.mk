@@ -13,8 +13,6 @@ export PLATFORM        = asap7
 # Synthesis
 # ----------------------------------------------------------------------------
 export VERILOG_FILES          = $(DWF_TILE_FILES)
-DWF_MULTIPLIERS ?= 6
-export VERILOG_TOP_PARAMS     = MULTIPLIERS $(DWF_MULTIPLIERS)
 export SYNTH_HDL_FRONTEND     = slang
 export SDC_FILE               = $(DWF_ROOT)/flow/dwf_tile/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943

@@ -18,15 +18,15 @@ DWF_SRAM_LIBS  = $(foreach sram,$(DWF_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).li
 
 export ADDITIONAL_LEFS = $(foreach sram,$(DWF_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
                          $(DWF_TILE_VIEWS)/dwf_tile.lef
-export ADDITIONAL_LIBS = $(DWF_SRAM_LIBS) $(DWF_TILE_VIEWS)/dwf_tile_slow.lib
+export ADDITIONAL_LIBS = $(DWF_SRAM_LIBS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-DWF_MULTIPLIERS ?= 6
 export VERILOG_FILES          = $(DWF_TOP_FILES)
-export VERILOG_TOP_PARAMS     = MULTIPLIERS $(DWF_MULTIPLIERS)
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = dwf_tile
+export SYNTH_CANONICALIZE_TCL = $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl
 export SDC_FILE               = $(DWF_ROOT)/flow/dwf_top/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER                 = WC
@@ -58,6 +58,7 @@ export DWF_PINS_WEST     = ingress_data ingress_first ingress_valid ingress_read
 export DWF_PINS_EAST     = egress_data egress_first egress_valid egress_ready
 export PRE_FLOORPLAN_TCL  = $(DWF_ROOT)/flow/common/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DWF_ROOT)/flow/common/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(DWF_ROOT)/flow/common/post_macro_place.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export MACRO_ROWS_HALO_X  = 2

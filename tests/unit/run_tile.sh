@@ -12,7 +12,7 @@ export TMPDIR=${TMPDIR:-/tmp}
 cd "$root"
 
 rtl=(
-  rtl/dwf_tile.sv rtl/hop_unit.sv rtl/hop_input.sv rtl/projection.sv
+  rtl/dwf_pkg.sv rtl/dwf_tile.sv rtl/hop_unit.sv rtl/hop_input.sv rtl/projection.sv
   rtl/hop_multiplier.sv rtl/mult_16x16.sv rtl/pairing_buffer.sv
   rtl/accumulator_ring.sv rtl/normalizer.sv rtl/repack.sv rtl/sweep_unit.sv
   rtl/sweep_lane.sv rtl/sweep_round.sv rtl/mult_28x16.sv rtl/round16.sv

@@ -2,11 +2,7 @@
 # ============================================================================
 # run_top_smoke.sh  Build and run the dwf_top smoke test with Verilator
 # ============================================================================
-#
 # Usage: tests/unit/run_top_smoke.sh [MULTIPLIERS]
-# Without an argument the size of rtl/dwf_pkg.sv is used. TILE_SOURCES
-# replaces the tile sources. With TILE_STUB=1 the egress words are also
-# checked against the pattern of a behavioural tile stand-in.
 
 set -euo pipefail
 
@@ -48,6 +44,7 @@ if [ ${#tile_sources[@]} -eq 0 ]; then
   exit 1
 fi
 
+# A behavioural tile stand-in also lets the egress words be checked
 plusargs=()
 if [ "${TILE_STUB:-0}" = 1 ]; then
   plusargs+=(+stub)

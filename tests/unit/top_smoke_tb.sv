@@ -125,31 +125,34 @@ module top_smoke_tb;
   endfunction
 
   // The reference takes a packet once its slot turns from empty to full
-  task automatic commit_stack(input int slot);
-    wait (dut.u_ingress.spinor_full[slot] == 1'b0);
-    wait (dut.u_ingress.spinor_full[slot] == 1'b1);
-    for (int bank = 0; bank < 8; bank++) begin
-      for (int row = 0; row < 48; row++) begin
-        spinor_model[bank][48 * slot + row] = spinor_pending[slot][bank][row];
-      end
-    end
-  endtask
+  logic [4:0] spinor_full_seen = '0;
+  logic [6:0] link_full_seen   = '0;
 
-  task automatic commit_link(input int slot);
-    wait (dut.u_ingress.link_full[slot] == 1'b0);
-    wait (dut.u_ingress.link_full[slot] == 1'b1);
-    for (int bank = 0; bank < 8; bank++) begin
-      for (int row = 0; row < 36; row++) begin
-        link_model[bank][36 * slot + row] = link_pending[slot][bank][row];
+  always @(posedge core_clk) begin
+    for (int slot = 0; slot < 5; slot++) begin
+      if (dut.u_ingress.spinor_full[slot] && !spinor_full_seen[slot]) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int row = 0; row < 48; row++) begin
+            spinor_model[bank][48 * slot + row] = spinor_pending[slot][bank][row];
+          end
+        end
       end
     end
-  endtask
+    for (int slot = 0; slot < 7; slot++) begin
+      if (dut.u_ingress.link_full[slot] && !link_full_seen[slot]) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int row = 0; row < 36; row++) begin
+            link_model[bank][36 * slot + row] = link_pending[slot][bank][row];
+          end
+        end
+      end
+    end
+    spinor_full_seen = dut.u_ingress.spinor_full;
+    link_full_seen   = dut.u_ingress.link_full;
+  end
 
   task automatic send_stack(input int slot, input int uses);
     logic [127:0] beat;
-    fork
-      commit_stack(slot);
-    join_none
     send_beat(1'b1, header(2, slot, uses));
     for (int index = 0; index < 384; index++) begin
       beat = {$urandom, $urandom, $urandom, $urandom};
@@ -162,9 +165,6 @@ module top_smoke_tb;
     logic [127:0] beat;
     int           row;
     int           pair;
-    fork
-      commit_link(slot);
-    join_none
     send_beat(1'b1, header(3, slot, uses));
     for (int index = 0; index < 144; index++) begin
       beat = {$urandom, $urandom, $urandom, $urandom};
@@ -382,6 +382,10 @@ module top_smoke_tb;
   // Sequence
   // ==========================================================================
 
+  task automatic phase(input string name);
+    $display("cycle %0d: %s", core_cycle, name);
+  endtask
+
   task automatic start_pass();
     @(negedge core_clk);
     seq_start = 1'b1;
@@ -412,7 +416,6 @@ module top_smoke_tb;
   initial begin
     logic [31:0] value;
     logic [7:0]  byte0;
-    int          words_before;
 
     errors               = 0;
     core_cycle           = 0;
@@ -423,8 +426,7 @@ module top_smoke_tb;
     if (ingress_ready !== 1'b1)
       fail("ingress_ready low after reset");
 
-    // Ring registers
-    $display("phase at cycle %0d: Ring registers", core_cycle);
+    phase("ring registers");
     ring_read(8'h00, value);
     if (value != {24'h445746, 8'(MULTIPLIERS)})
       fail($sformatf("IDENT reads %08x", value));
@@ -442,8 +444,7 @@ module top_smoke_tb;
     if (value != 32'd0)
       fail("unlisted register is not zero");
 
-    // Coefficient table, written back to back
-    $display("phase at cycle %0d: Coefficient table, written back to back", core_cycle);
+    phase("coefficient table, written back to back");
     ring_write(8'h02, 32'd0);
     for (int index = 0; index < 64; index++) begin
       coef_model[index] = 28'($urandom);
@@ -461,8 +462,7 @@ module top_smoke_tb;
         fail($sformatf("coefficient %0d not in the table", index));
     end
 
-    // Discard before a start of pass, then one group
-    $display("phase at cycle %0d: Discard before a start of pass, then one group", core_cycle);
+    phase("discard before a start of pass, then one group");
     send_beat(1'b1, header(2, 0, 1));
     send_beat(1'b0, 128'd1);
     send_beat(1'b1, header(1, 0, 0));
@@ -478,8 +478,8 @@ module top_smoke_tb;
       fail("slots not released after the group");
 
     // The second group waits for a refill of a stack that the first releases,
-    $display("phase at cycle %0d: groups waiting for refills", core_cycle);
     // the third for a link set that the second releases
+    phase("groups waiting for refills");
     egress_ready_percent = 100;
     send_beat(1'b1, header(1, 0, 0));
     send_stack(1, 2);
@@ -497,8 +497,7 @@ module top_smoke_tb;
     if (egress_words != 4 * 768)
       fail($sformatf("%0d egress words after four groups", egress_words));
 
-    // Stall
-    $display("phase at cycle %0d: Stall", core_cycle);
+    phase("stall, with writes that meet the reads");
     send_beat(1'b1, header(1, 0, 0));
     send_stack(4, 2);
     send_link(6, 2);
@@ -506,7 +505,8 @@ module top_smoke_tb;
     send_descriptor(make_descriptor(6, {8{3'd4}}), {8{3'd6}});
     send_beat(1'b1, header(5, 0, 0));
     start_pass();
-    repeat (300) @(posedge core_clk);
+    send_stack(0, 1);
+    send_link(1, 1);
     @(negedge core_clk);
     seq_stall = 1'b1;
     repeat (3) @(posedge core_clk);
@@ -520,8 +520,7 @@ module top_smoke_tb;
     if (back_to_back_groups != 1)
       fail($sformatf("%0d groups issued back to back, expected 1", back_to_back_groups));
 
-    // Packet errors and their clear
-    $display("phase at cycle %0d: Packet errors and their clear", core_cycle);
+    phase("packet errors and their clear");
     send_beat(1'b1, header(9, 0, 0));
     send_beat(1'b1, header(2, 6, 1));
     send_descriptor(make_descriptor(0, {8{3'd5}}), 24'd0, 1'b0);
@@ -535,8 +534,7 @@ module top_smoke_tb;
     if (value[1] != 1'b0)
       fail("packet_error not cleared");
 
-    // Coefficient write during a pass is dropped
-    $display("phase at cycle %0d: Coefficient write during a pass is dropped", core_cycle);
+    phase("coefficient write during a pass is dropped");
     start_pass();
     repeat (100) @(posedge core_clk);
     ring_write(8'h03, 32'h0abcdef);
@@ -554,8 +552,7 @@ module top_smoke_tb;
     if (value[4:0] != 5'd0)
       fail($sformatf("STATUS after the clear reads %02x", value[4:0]));
 
-    // Core reset in mid-packet, then a stream that starts with a stray stack
-    $display("phase at cycle %0d: Core reset in mid-packet, then a stream that starts with a stray stack", core_cycle);
+    phase("core reset in mid-packet, then a stream that starts with a stray stack");
     fork
       send_stack(2, 1);
       begin
@@ -565,7 +562,6 @@ module top_smoke_tb;
         core_rst_n = 1'b1;
       end
     join
-    words_before = egress_words;
     if (dut.u_ingress.spinor_full != 5'd0)
       fail("slot full after the core reset");
     send_stack(2, 1);
@@ -590,11 +586,11 @@ module top_smoke_tb;
 
   initial begin
     #5ms;
-    $display("state %0d current %0d slice %0d queue %0d/%0d ready %0d ingress %0d spinor %b link %b free %b flight %0d",
-             dut.u_scheduler.state, dut.u_scheduler.current_valid, dut.u_scheduler.slice, dut.u_ingress.queue_valid,
-             dut.u_ingress.queue_tail_valid, dut.u_scheduler.head_ready, dut.u_ingress.state, dut.u_ingress.spinor_full,
-             dut.u_ingress.link_full, dut.u_scheduler.stack_free_sample, dut.u_scheduler.groups_in_flight);
-    $display("pending %0d ring_ready %0d request %0d ack %0d done %0d", dut.u_scheduler.start_pending, dut.u_scheduler.ring_ready_sync, dut.u_scheduler.request_sync, dut.u_scheduler.coef_ack, done_pulses);
+    $display("pass state %0d, group loaded %0d, queue %0d/%0d, head ready %0d, parser state %0d",
+             dut.u_scheduler.state, dut.u_scheduler.current_valid, dut.u_ingress.queue_valid,
+             dut.u_ingress.queue_tail_valid, dut.u_scheduler.head_ready, dut.u_ingress.state);
+    $display("spinor slots %b, link slots %b, stack_free %b", dut.u_ingress.spinor_full, dut.u_ingress.link_full,
+             dut.u_scheduler.stack_free_sample);
     $display("SMOKE FAIL (timeout)");
     $finish;
   end

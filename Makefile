@@ -24,9 +24,11 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# The committed cases must equal what the model generates now
 cases-check:
-	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases --exclude=README.rst
+	$(PYTHON) model/gen_cases.py
+	git status --porcelain -- tests/cases | tee build/cases-check.txt
+	test ! -s build/cases-check.txt
 
 # ----------------------------------------------------------------------------
 # Size parameter: 4, 6 and 8 elaborate, 5 must not

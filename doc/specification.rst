@@ -206,6 +206,14 @@ The stated throughput then needs an ingress rate of 534 beats in every group
 time, which is 23% of the ingress cycles at N = 4, 35% at N = 6 and 46% at
 N = 8.
 
+The tile's first synthesis at the slow corner gave 139,610 cells at N = 6
+and 135,289 at N = 4, and a generic count rose by 24% from N = 4 to N = 8.
+``MULTIPLIERS`` is therefore built at 4, the value nearest the planned tile
+size, and set in ``rtl/dwf_pkg.sv``. The tile holds about 20,500
+flip-flops, of which 10,740 hold the exact hop and corner sums, so its size
+exceeds the plan's estimate of 24,000 cells by far. The block then finishes
+one site-slice every 18 cycles.
+
 The fixed latencies are given below.
 
 =========================================== ============ ===========
@@ -266,6 +274,27 @@ slice 0 starts a new site. Both memory ports follow the macro's timing: the
 read data of an access in cycle *c* is at the pins in cycle c + 1. The top's
 multiplexer gives the tile's link reads priority over ingress writes, so a
 tile read is never delayed.
+
+The tile's port budgets are derived from the top's paths, counted from the
+mean clock arrival at the registers, as below. The SRAM figures rest on the
+macros' single timing model (218 ps from clock to read data, 50 ps of setup
+at every corner), so they are estimates.
+
+=================================== ======== ==================================================
+Ports                               Budget   Basis
+=================================== ======== ==================================================
+Centre inputs (``cmd_*``, ``net_*``, 330 ps   Top register clock to output (about 60 ps) and the
+``coef_*``, ``result_ready``,                 buffered wire from the band to the tile's edge
+reset and scan)                               (about 270 ps)
+Centre outputs (``result_*``,       270 ps   Wire from the tile's edge to a band register and
+``stack_free``, ``scan_out``)                 its setup, with margin
+SRAM read data (``link_rdata``,     440 ps   Macro clock to read data (218 ps) and the wire
+``scratch_rdata``)                            across the macro channel (about 220 ps)
+SRAM controls and write data        400 ps   Wire and hold buffers in the macro channel
+                                              (about 200 ps), the link-port multiplexer
+                                              (about 50 ps), the macro's setup (50 ps) and
+                                              margin for uncertainty and derates
+=================================== ======== ==================================================
 
 4.2 Hop unit
 ------------
@@ -422,7 +451,11 @@ domain and one for the ring domain.
 The tile is a 1:2 rectangle at 58% utilisation of the scan-inserted netlist
 and taps. It routes on M1 to M5 and its supply pins are on M5. The eight
 copies are mirrored (R0, MX, MY, R180) so that the same edges face the same
-ways.
+ways. With 19,196 um2 of cells at four multipliers the tile's die is
+130.6 x 261.3 um, twice the plan's first estimate in each direction. The
+floorplan script derives the top's square die from the tile outline, the
+macro blocks of about 50 um and the band, and gave 650.3 um on a side for
+the first tile placement.
 
 The top is square and follows the data flow from west to east and from the
 centre out. Four tiles stand in a north row and four in a south row, with

@@ -19,13 +19,21 @@ args = parser.parse_args()
 
 design = json.loads(Path(args.design).read_text())
 files = [str(ROOT / name) for name in design["files"]]
+files.append(str(ROOT / "sim" / "ICGx1_ASAP7_75t_R.sv"))
 
 
 def elaborates(value):
     command = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", design["top"], f"-GMULTIPLIERS={value}"] + files
     result = subprocess.run(command, capture_output=True, text=True)
-    return result.returncode == 0
+    if result.returncode == 0:
+        return True
+
+    # Only the guard's own error counts as a refusal
+    if "multipliers_must_be" not in result.stdout + result.stderr:
+        print(result.stdout + result.stderr)
+        raise SystemExit(f"check-parameter: FAIL, MULTIPLIERS={value} stops for another reason")
+    return False
 
 
 failures = 0

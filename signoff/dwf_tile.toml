@@ -54,6 +54,14 @@ load_ff   = 3.0
 
 [[timing.port]]
 name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.270]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]

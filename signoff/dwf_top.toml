@@ -37,9 +37,9 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "dwf_tile"
-lef  = "build/flow/dwf_tile/results/asap7/dwf_tile/base/dwf_tile.lef"
+lef  = "build/flow/dwf_tile/abstract/dwf_tile.lef"
 gds  = "build/flow/dwf_tile/results/asap7/dwf_tile/base/6_final.gds"
-lib  = { slow = "build/flow/dwf_tile/results/asap7/dwf_tile/base/dwf_tile_slow.lib", fast = "build/flow/dwf_tile/results/asap7/dwf_tile/base/dwf_tile_fast.lib" }
+lib  = { slow = "build/flow/dwf_tile/abstract/dwf_tile_slow.lib", fast = "build/flow/dwf_tile/abstract/dwf_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan added by the flow

@@ -2,7 +2,7 @@
 # write_abstract.tcl  Placed tile's LEF and its timing view for one corner
 # ============================================================================
 
-# One corner a session: with several loaded, every view takes the slow
+# One corner a run: with several loaded, every view takes the slow
 # clock-to-output and hides hold at the top.
 if {[llength $::env(CORNERS)] != 1} {
   error "write_abstract: run with exactly one corner, not '$::env(CORNERS)'"

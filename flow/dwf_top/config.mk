@@ -76,4 +76,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DWF_ROOT)/flow/common/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.60
+
+# The routability loop of global placement stalls on the bank pin channels
+# (overflow held at 0.55 over six rounds). Congestion is taken up at routing.
+export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst  Table of flow runs of Seagull-DWF
+.. ============================================================================
+
+================
+Seagull-DWF runs
+================
+
+Every run that decided something is listed below, newest last. Slacks are
+the worst setup slack at the slow corner with the functional constraints,
+5% derates and 28 ps uncertainty, in ps. A dash marks a figure that the run
+did not reach. Area is the standard-cell area of the level.
+
+=== ================================== ========= ====== ========== ====== ======== ===== ===========
+No. Run                                Stage     WNS    TNS        Hold   Overflow DRC   Area (um2)
+=== ================================== ========= ====== ========== ====== ======== ===== ===========
+001 Tile, N = 6, first synthesis       synthesis -      -          -      -        -     17,634
+001 Tile, N = 4, first synthesis       synthesis -208.0 -85,887    -      -        -     17,122
+002 Tile, N = 6, first RTL             placement -482.2 -397,232   -      -        -     19,094
+003 Tile, N = 4, re-pipelined (iter2)  placement -166.0 -11,528    -      -        -     -
+003 Tile, N = 4, final RTL (iter5)     synthesis +86.6  0          -      -        -     -
+=== ================================== ========= ====== ========== ====== ======== ===== ===========
+
+The records of these runs are in this folder, one file a run number.

@@ -111,7 +111,7 @@ U\ :sub:`d` with integer entries, the hop computes in integers:
 A term of direction *d* is worth term x 2\ :sup:`e_d - 15`. Component *k*
 accumulates the exact integer A\ :sub:`k` = sum over d of
 T\ :sub:`d,k` x 2\ :sup:`e_d`, so its value is A\ :sub:`k` x 2\ :sup:`-15`.
-Because |A| < 2\ :sup:`291`, a 296-bit two's complement register holds every
+Because the magnitude of A stays below 2\ :sup:`291`, a 296-bit two's complement register holds every
 sum that the format allows, whatever the spread of the eight exponents. The
 slice result X\ :sub:`s` is the repacked spinor of the 24 values (section
 2.2).
@@ -123,9 +123,9 @@ Inside the sweep every component carries its own exponent, so that no
 exponent is chosen from exponents alone. A sweep value is a pair (M, F) with
 a 16-bit two's complement M and an 11-bit two's complement F, worth
 M x 2\ :sup:`F`. The rounding round16(V) of an exact value V is (0, 0) for
-V = 0. Otherwise F = floor(log2 |V|) - 14 and M = RNE(V / 2\ :sup:`F`), and
-where |M| is then 32768, F is incremented and M halved. A nonzero M therefore
-has 2\ :sup:`14` <= |M| < 2\ :sup:`15`.
+V = 0. Otherwise F = floor(log2(abs(V))) - 14 and M = RNE(V / 2\ :sup:`F`), and
+where abs(M) is then 32768, F is incremented and M halved. A nonzero M therefore
+has 2\ :sup:`14` <= abs(M) < 2\ :sup:`15`.
 
 With coefficients below 2 in magnitude, F stays within -446 and 273 for any
 input, so 11 bits never overflow.
@@ -280,21 +280,21 @@ mean clock arrival at the registers, as below. The SRAM figures rest on the
 macros' single timing model (218 ps from clock to read data, 50 ps of setup
 at every corner), so they are estimates.
 
-=================================== ======== ==================================================
-Ports                               Budget   Basis
-=================================== ======== ==================================================
-Centre inputs (``cmd_*``, ``net_*``, 330 ps   Top register clock to output (about 60 ps) and the
-``coef_*``, ``result_ready``,                 buffered wire from the band to the tile's edge
-reset and scan)                               (about 270 ps)
-Centre outputs (``result_*``,       270 ps   Wire from the tile's edge to a band register and
-``stack_free``, ``scan_out``)                 its setup, with margin
-SRAM read data (``link_rdata``,     440 ps   Macro clock to read data (218 ps) and the wire
-``scratch_rdata``)                            across the macro channel (about 220 ps)
-SRAM controls and write data        400 ps   Wire and hold buffers in the macro channel
-                                              (about 200 ps), the link-port multiplexer
-                                              (about 50 ps), the macro's setup (50 ps) and
-                                              margin for uncertainty and derates
-=================================== ======== ==================================================
+======================================= ======== ==================================================
+Ports                                   Budget   Basis
+======================================= ======== ==================================================
+Centre inputs (``cmd_*``, ``net_*``,    330 ps   Top register clock to output (about 60 ps) and the
+``coef_*``, ``result_ready``, reset              buffered wire from the band to the tile's edge
+and scan)                                        (about 270 ps)
+Centre outputs (``result_*``,           270 ps   Wire from the tile's edge to a band register and
+``stack_free``, ``scan_out``)                    its setup, with margin
+SRAM read data (``link_rdata``,         440 ps   Macro clock to read data (218 ps) and the wire
+``scratch_rdata``)                               across the macro channel (about 220 ps)
+SRAM controls and write data            400 ps   Wire and hold buffers in the macro channel
+                                                 (about 200 ps), the link-port multiplexer
+                                                 (about 50 ps), the macro's setup (50 ps) and
+                                                 margin for uncertainty and derates
+======================================= ======== ==================================================
 
 4.2 Hop unit
 ------------
@@ -435,7 +435,7 @@ Signal               Direction    Scheme
 ==================== ============ ===================================================
 Coefficient request  ring to core ``sync_cell`` of two stages
 Coefficient data     ring to core held data qualified by the request, never reset,
-                     loaded only while request and returned acknowledge are low
+                                  loaded only while request and returned acknowledge are low
 Acknowledge          core to ring ``sync_cell``
 Status bits          core to ring ``sync_cell`` each, bits that change slowly
 Ring ready           ring to core ``sync_cell``

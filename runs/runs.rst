@@ -19,6 +19,8 @@ No. Run                                Stage     WNS    TNS        Hold   Overfl
 002 Tile, N = 6, first RTL             placement -482.2 -397,232   -      -        -     19,094
 003 Tile, N = 4, re-pipelined (iter2)  placement -166.0 -11,528    -      -        -     -
 003 Tile, N = 4, final RTL (iter5)     synthesis +86.6  0          -      -        -     -
+004 Tile, N = 4, re-pipelined RTL      placement -61.2  -3,678     -      -        -     19,158
+005 Top, N = 6, first RTL              global    -4,462 -          -      -        -     5,287
 === ================================== ========= ====== ========== ====== ======== ===== ===========
 
 The records of these runs are in this folder, one file a run number.

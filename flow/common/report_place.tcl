@@ -67,6 +67,22 @@ foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 4
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $report
+# Port paths against their budgets
+set report [open $report_file a]
+puts $report "\nWorst port paths at the slow corner"
+foreach label {inputs outputs} {
+  if {$label eq "inputs"} {
+    set ends [list -from [all_inputs]]
+  } else {
+    set ends [list -to [all_outputs]]
+  }
+  foreach path [find_timing_paths -scenes slow -path_delay max {*}$ends -group_path_count 5 -sort_by_slack] {
+    puts $report [format "%8.1f  %-7s %s -> %s" [get_property $path slack] $label \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $report
+
 report_checks -scenes slow -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
   -digits 1 >> $report_file
 puts [exec cat $report_file]

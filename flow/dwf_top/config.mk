@@ -12,7 +12,7 @@ export PLATFORM        = asap7
 # ----------------------------------------------------------------------------
 # Macros: the SRAMs and the placed tile's abstract
 # ----------------------------------------------------------------------------
-DWF_TILE_VIEWS = $(DWF_ROOT)/build/flow/dwf_tile/abstract
+DWF_TILE_VIEWS = $(abspath $(WORK_HOME)/../dwf_tile/abstract)
 DWF_SRAMS      = fakeram_256x128 fakeram_256x64 fakeram7_64x28
 DWF_SRAM_LIBS  = $(foreach sram,$(DWF_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
@@ -80,4 +80,9 @@ export PLACE_DENSITY     = 0.60
 # The routability loop of global placement stalls on the bank pin channels
 # (overflow held at 0.55 over six rounds). Congestion is taken up at routing.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Repair buffers the nets from the inner tiles to their SRAMs, which cross an
+# outer tile. Buffers that land over a tile are moved out to the band or the
+# SRAM column, up to 160 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {160 160}
 export HOLD_SLACK_MARGIN = 10

@@ -13,9 +13,11 @@ scheduler and a control ring node on its own 100 MHz clock.
 ![Placed tile](doc/images/dwf_tile_place.png)
 
 **Status: not signed off.** The RTL, the reference model and the testbench
-are complete at full size and pass. Both levels have been taken through
-global placement; routing, the clock trees and the full sign-off run are the
-next work. The open items are listed below.
+are complete at full size and pass. The tile has been placed at full size.
+The top has been synthesised, floorplanned and globally placed on the tile's
+abstract, and its detailed placement is not yet legal. Clock trees, routing
+and the full sign-off run are the next work. The open items are listed
+below.
 
 ## Targets and results
 
@@ -27,10 +29,11 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Site-slice cycles x multipliers | 72 or less | 18 x 4 = 72 | workload run of `make bench` |
 | Mutants, all modules | 26 of 30 | 23 of 30 (open) | `make mutants`, runs/mutants.rst |
 | Mutants, control logic | 14 of 20 | 16 of 20 | `make mutants` |
-| Tile synthesised cells | 72,000 (1.5 x 48,000) | 135,289 (open) | runs/001-first-synthesis.rst |
-| Tile utilisation | 58% | PLACE_UTIL | runs/002-tile-placement.rst |
-| Tile placed worst setup slack, SS | -47 ps or better | TILE_WNS (open) | runs/002-tile-placement.rst |
-| Top placed worst setup slack, SS | -47 ps or better | TOP_WNS (open) | runs/003-top-placement.rst |
+| Tile synthesised cells | 72,000 (1.5 x 48,000) | 143,161 (open) | runs/004-tile-final-placement.rst |
+| Tile utilisation at the floorplan | 58% | 58.0% (130.6 x 261.3 um) | runs/004-tile-final-placement.rst |
+| Tile SLVT share | 32% or less | 6.3% | runs/004-tile-final-placement.rst |
+| Tile placed worst setup slack, SS | -47 ps or better | -61.2 ps, TNS -3,678 ps (open) | runs/004-tile-final-placement.rst |
+| Top placed worst setup slack, SS | -47 ps or better | not measured: detailed placement of the top did not finish | runs/runs.rst |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification section 5 |
 | Recursion step, read to registered | 7 cycles | 7 cycles | tile unit bench (`tests/unit/run_tile.sh`) |
 
@@ -42,7 +45,8 @@ port budgets are not measured yet: they need the routed design.
 * The tile is about 1.9 times the size that the locked cell ceiling allows
   (`signoff/pending`, `dwf_tile:size`). Exact accumulation over the whole
   exponent range needs 10,740 flip-flops a tile.
-* Placed timing at the slow corner misses the 943 ps clock at both levels.
+* Placed timing of the tile misses the -47 ps aimed at by 14 ps (sweep
+  operand selection). The top's placed timing is not measured yet.
 * Mutants over all modules: 23 of 30 caught. The seven survivors have no
   effect at the ports (runs/mutants.rst).
 * Not yet run: clock trees, routing, GDS, the tile's hand-off views beyond

@@ -60,6 +60,6 @@ early: tile-place top-synth
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-test cases-check check-parameter bench tile-place tile-check early
+ci: model-test cases-check check-parameter bench mutants tile-place tile-check early
 
 include flow/flow.mk

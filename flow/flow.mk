@@ -67,7 +67,7 @@ TOP_CONFIG  := $(DWF_ROOT)/flow/dwf_top/config.mk
 TILE_SYNTH_KEY     := $(call key,$(DWF_TILE_FILES) $(TILE_CONFIG) $(DWF_ROOT)/flow/dwf_tile/flow.sdc $(COMMON_SDC),$(DONT_USE_SYNTH))
 TILE_FLOORPLAN_KEY := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_tile/pdn.tcl,$(TILE_SYNTH_KEY) $(DONT_USE_PNR))
 TILE_PLACE_KEY     := $(call key,$(PLACE_SCRIPTS),$(TILE_FLOORPLAN_KEY))
-TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TILE_PLACE_KEY))
+TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TILE_PLACE_KEY) slow fast typical)
 
 TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl $(COMMON_SDC),$(TILE_ABSTRACT_KEY) $(DONT_USE_SYNTH))
 TOP_FLOORPLAN_KEY  := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/pdn.tcl,$(TOP_SYNTH_KEY) $(DONT_USE_PNR))
@@ -111,7 +111,7 @@ $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY)): $(call stamp,dwf_tile,floorplan,
 
 tile-abstract: $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY))
 $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY)): $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY))
-	$(call stage,dwf_tile,abstract,for corner in slow fast; do \
+	$(call stage,dwf_tile,abstract,for corner in slow fast typical; do \
 	  $(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' CORNERS=$$corner run \
 	    RUN_SCRIPT=$(DWF_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; done)
 

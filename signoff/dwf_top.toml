@@ -39,7 +39,7 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "dwf_tile"
 lef  = "build/flow/dwf_tile/abstract/dwf_tile.lef"
 gds  = "build/flow/dwf_tile/results/asap7/dwf_tile/base/6_final.gds"
-lib  = { slow = "build/flow/dwf_tile/abstract/dwf_tile_slow.lib", fast = "build/flow/dwf_tile/abstract/dwf_tile_fast.lib" }
+lib  = { slow = "build/flow/dwf_tile/abstract/dwf_tile_slow.lib", fast = "build/flow/dwf_tile/abstract/dwf_tile_fast.lib", typical = "build/flow/dwf_tile/abstract/dwf_tile_typical.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan added by the flow

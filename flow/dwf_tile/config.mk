@@ -28,6 +28,8 @@ export SYNTH_MEMORY_MAX_BITS  = 8192
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Only for the typical timing view of the abstract
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(DWF_ROOT)/flow/common/layer_rc.tcl
 export SKIP_REPORT_METRICS   = 1
 

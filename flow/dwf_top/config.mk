@@ -82,7 +82,7 @@ export PLACE_DENSITY     = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Repair buffers the nets from the inner tiles to their SRAMs, which cross an
-# outer tile. Buffers that land over a tile are moved out to the band or the
-# SRAM column, up to 160 um away.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {160 160}
+# outer tile. Buffers that land over a tile row are moved to its edge first.
+export PRE_DETAIL_PLACE_TCL  = $(DWF_ROOT)/flow/common/evacuate_blockages.tcl
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export HOLD_SLACK_MARGIN = 10

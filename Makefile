@@ -27,6 +27,7 @@ cases:
 # The committed cases must equal what the model generates now
 cases-check:
 	$(PYTHON) model/gen_cases.py
+	mkdir -p build
 	git status --porcelain -- tests/cases | tee build/cases-check.txt
 	test ! -s build/cases-check.txt
 

@@ -40,7 +40,6 @@ set_load 6 [get_ports seq_done]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
 
 # Scan chains 0 to 18 shift on core_clk and chain 19 on ring_clk
 set core_scan_in  {}
@@ -79,6 +78,8 @@ set_output_delay {*}$core_outside -min 0   $core_test_outputs
 # ----------------------------------------------------------------------------
 # ring_clk interfaces
 # ----------------------------------------------------------------------------
+set ring_outside [at_mean_arrival ring_clk]
+
 # Control ring, south edge near the southwest corner, and the ring-domain scan chain
 set ring_inputs [get_ports {ring_rst_n ring_in_data[*] ring_in_valid scan_in[19]}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[19]}]
@@ -88,13 +89,22 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
 # ----------------------------------------------------------------------------
-# Asynchronous inputs and clock-domain crossings
+# Asynchronous inputs, scan data and clock-domain crossings
 # ----------------------------------------------------------------------------
 # The resets are asynchronous and reach the logic only through their two-stage
-# synchronisers. Bound the wire to the first stage and drop its hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports ring_rst_n]
+# synchronisers, which take any arrival time, so the bound only keeps the
+# wire short: two core periods (port budget included) for core_rst_n, one
+# ring period for ring_rst_n. The first stages carry no hold check.
+set_max_delay 1886  -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# The scan data ports only shift, with scan_en high, and the shift mode times
+# their setup at 10 ns. With scan_en held low here they reach only scan inputs
+# that no flip-flop selects, so their setup is not timed at 943 ps. Their
+# hold checks stay.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
 
 # core_clk and ring_clk are asynchronous. Every crossing passes a sync_cell or
 # held data qualified by a synchronised request, so each path is bounded by one

@@ -40,7 +40,6 @@ set_load 6 [get_ports seq_done]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
 
 # Scan chains 0 to 18 shift on core_clk and chain 19 on ring_clk
 set core_scan_in  {}
@@ -60,6 +59,8 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 # ----------------------------------------------------------------------------
 # ring_clk interfaces
 # ----------------------------------------------------------------------------
+set ring_outside [at_mean_arrival ring_clk]
+
 set ring_inputs [get_ports {ring_rst_n ring_in_data[*] ring_in_valid scan_in[19]}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[19]}]
 set_input_delay  {*}$ring_outside -max 5000 $ring_inputs

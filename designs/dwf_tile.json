@@ -47,6 +47,7 @@
       "rtl/scheduler.sv",
       "rtl/network.sv",
       "rtl/egress.sv",
+      "rtl/egress_port.sv",
       "rtl/ring_node.sv",
       "rtl/dwf_top.sv",
       "tb/dwf_top_tb.sv"

@@ -30,6 +30,7 @@
     "rtl/scheduler.sv",
     "rtl/network.sv",
     "rtl/egress.sv",
+    "rtl/egress_port.sv",
     "rtl/ring_node.sv",
     "rtl/dwf_top.sv"
   ],

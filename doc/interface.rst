@@ -240,7 +240,9 @@ effect, and a pass stream must begin with one.
 
 A word is transferred in each cycle in which ``egress_valid`` and
 ``egress_ready`` are both high. While ``egress_valid`` is high and
-``egress_ready`` low, the word and ``egress_first`` are held.
+``egress_ready`` low, the word and ``egress_first`` are held. The outputs
+come straight from registers, and ``egress_ready`` reaches only registers,
+so no path runs through the block from ``egress_ready`` to an output.
 
 Results leave in a fixed order: group by group in descriptor order, within a
 group slice by slice from 15 down to 0, within a slice tile by tile from 0 to

@@ -386,8 +386,11 @@ scheduler      Runs one group at a time, issues bank reads, network selects
                copies the coefficient table at the start of a pass, and
                reports the pass state
 network        8 x 8 crossbar of 128-bit words from the banks to the tiles
-egress         Takes six words from each tile in turn into a 64-bit
-               valid/ready port with a small FIFO
+egress         Takes six words from each tile in turn into a store of
+               three words and an output register
+egress_port    Output register and one skid entry at the east edge, the
+               only logic that ``egress_ready`` reaches, and the group count
+               of words taken at the port
 ring_node      Byte-wide ring node on ``ring_clk`` with the registers, the
                coefficient write crossing and the status crossing
 ============== =================================================================
@@ -424,8 +427,12 @@ asynchronous reset. ``test_mode`` bypasses the synchronisers, and
 ``scan_en`` drives the test enable of every clock gate. The reset behaviour
 and the minimum reset lengths are given in the interface document (section
 7). The core's minimum of eight cycles covers the two synchroniser stages,
-one stage of reset distribution and the one cycle that clears every
-register. The ring's four cycles also hold the handshake request low long
+two stages of reset distribution to each tile and the one cycle that
+clears every register. Each tile has its own pair of distribution
+registers, one placed on the way from the synchroniser and one at the
+tile, so that no reset wire crosses the die in one cycle. ``seq_done``
+leaves through an output register at the south edge, one cycle after the
+scheduler sees the last word of the pass taken at the egress port. The ring's four cycles also hold the handshake request low long
 enough for the core to drop its acknowledge.
 
 The crossings between the domains are listed below.

@@ -323,11 +323,12 @@ def plan_top(netlist):
     dbu = netlist.dbu
     row_x0 = first_x - MACRO_HALO
     row_x1 = first_x + 3 * (tile_width + TILE_CHANNEL) + tile_width + MACRO_HALO
-    for low, high in ((0.0, margin + tile_height), (side - margin - tile_height, side)):
+    for low, high in ((0.0, south_y + tile_height + MACRO_HALO), (north_y - MACRO_HALO, side)):
         box = [round(value * dbu) for value in (row_x0, low, row_x1, high)]
         blockages.append(f"odb::dbBlockage_create [ord::get_db_block] {box[0]} {box[1]} {box[2]} {box[3]}")
 
-    # Pins: clocks and ring at the southwest corner, ingress west, egress east
+    # Pins: the south ones in the west column, where their buffers can stand,
+    # ingress west and egress east
     lines.append("# pins")
     placed = set()
     edge_pins(netlist, setting("DWF_PINS_SOUTH"), "south", 2.0, column + margin - 2.0, lines, placed)

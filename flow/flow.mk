@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Synthesis, floorplan and placement of dwf_tile and dwf_top
+# flow.mk  Stages of dwf_tile and dwf_top, from synthesis to GDS
 # ============================================================================
 #
 #   make -f flow/flow.mk tile-place top-place NUM_CORES=4
@@ -56,22 +56,47 @@ key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 # ----------------------------------------------------------------------------
 # Stage keys
 # ----------------------------------------------------------------------------
-COMMON_SDC := $(DWF_ROOT)/constraints/dwf_tile.func.sdc $(DWF_ROOT)/constraints/dwf_top.func.sdc
 FLOORPLAN_SCRIPTS := $(DWF_ROOT)/flow/floorplan.py \
   $(addprefix $(DWF_ROOT)/flow/common/,pre_floorplan.tcl post_floorplan.tcl post_macro_place.tcl scan_swap.tcl layer_rc.tcl)
-PLACE_SCRIPTS := $(DWF_ROOT)/flow/common/scan_stitch.tcl
+PLACE_SCRIPTS := $(addprefix $(DWF_ROOT)/flow/common/,scan_stitch.tcl evacuate_blockages.tcl)
 
 TILE_CONFIG := $(DWF_ROOT)/flow/dwf_tile/config.mk
 TOP_CONFIG  := $(DWF_ROOT)/flow/dwf_top/config.mk
 
-TILE_SYNTH_KEY     := $(call key,$(DWF_TILE_FILES) $(TILE_CONFIG) $(DWF_ROOT)/flow/dwf_tile/flow.sdc $(COMMON_SDC),$(DONT_USE_SYNTH))
+# Settings and hooks of the clock tree and later stages (late.mk is included
+# by config.mk but keys only these stages)
+CTS_SCRIPTS := $(DWF_ROOT)/flow/common/post_cts.tcl
+TILE_LATE   := $(DWF_ROOT)/flow/dwf_tile/late.mk
+TOP_LATE    := $(DWF_ROOT)/flow/dwf_top/late.mk
+
+# The tile's views for the top come from its placement (early runs, CI) or
+# from its finished layout: make TILE_VIEWS_FROM=6_final
+TILE_VIEWS_FROM ?= 3_place
+
+TILE_SYNTH_KEY     := $(call key,$(DWF_TILE_FILES) $(TILE_CONFIG) $(DWF_ROOT)/flow/dwf_tile/flow.sdc $(DWF_ROOT)/constraints/dwf_tile.func.sdc,$(DONT_USE_SYNTH))
 TILE_FLOORPLAN_KEY := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_tile/pdn.tcl,$(TILE_SYNTH_KEY) $(DONT_USE_PNR))
 TILE_PLACE_KEY     := $(call key,$(PLACE_SCRIPTS),$(TILE_FLOORPLAN_KEY))
-TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TILE_PLACE_KEY) slow fast typical)
+TILE_CTS_KEY       := $(call key,$(CTS_SCRIPTS) $(TILE_LATE),$(TILE_PLACE_KEY))
+TILE_GRT_KEY       := $(call key,$(TILE_LATE),$(TILE_CTS_KEY) grt)
+TILE_ROUTE_KEY     := $(call key,$(TILE_LATE),$(TILE_GRT_KEY) route)
+TILE_FINISH_KEY    := $(call key,$(TILE_LATE),$(TILE_ROUTE_KEY) finish)
 
-TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl $(COMMON_SDC),$(TILE_ABSTRACT_KEY) $(DONT_USE_SYNTH))
+ifeq ($(TILE_VIEWS_FROM),6_final)
+TILE_VIEWS_STAMP := $(BUILD)/dwf_tile/stamps/finish-$(TILE_FINISH_KEY)
+TILE_VIEWS_KEY   := $(TILE_FINISH_KEY)
+else
+TILE_VIEWS_STAMP := $(BUILD)/dwf_tile/stamps/place-$(TILE_PLACE_KEY)
+TILE_VIEWS_KEY   := $(TILE_PLACE_KEY)
+endif
+TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TILE_VIEWS_KEY) $(TILE_VIEWS_FROM) slow fast typical)
+
+TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl $(DWF_ROOT)/constraints/dwf_top.func.sdc,$(TILE_ABSTRACT_KEY) $(DONT_USE_SYNTH))
 TOP_FLOORPLAN_KEY  := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/pdn.tcl,$(TOP_SYNTH_KEY) $(DONT_USE_PNR))
 TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY        := $(call key,$(CTS_SCRIPTS) $(TOP_LATE),$(TOP_PLACE_KEY))
+TOP_GRT_KEY        := $(call key,$(TOP_LATE),$(TOP_CTS_KEY) grt)
+TOP_ROUTE_KEY      := $(call key,$(TOP_LATE),$(TOP_GRT_KEY) route)
+TOP_FINISH_KEY     := $(call key,$(TOP_LATE),$(TOP_ROUTE_KEY) finish)
 
 stamp = $(BUILD)/$(1)/stamps/$(2)-$(3)
 
@@ -87,8 +112,9 @@ define stage
 endef
 
 .PHONY: all tile top tile-synth tile-floorplan tile-place tile-abstract \
-        top-synth top-floorplan top-place tile-report top-report tile-image top-image \
-        tile-check top-check
+        tile-cts tile-grt tile-route tile-finish \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
+        tile-report top-report tile-image top-image tile-check top-check
 
 all: tile top
 tile: tile-place tile-report tile-image tile-abstract
@@ -109,10 +135,27 @@ tile-place: $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY))
 $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY)): $(call stamp,dwf_tile,floorplan,$(TILE_FLOORPLAN_KEY))
 	$(call stage,dwf_tile,place,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' do-place)
 
+tile-cts: $(call stamp,dwf_tile,cts,$(TILE_CTS_KEY))
+$(call stamp,dwf_tile,cts,$(TILE_CTS_KEY)): $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY))
+	$(call stage,dwf_tile,cts,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' do-cts)
+
+tile-grt: $(call stamp,dwf_tile,grt,$(TILE_GRT_KEY))
+$(call stamp,dwf_tile,grt,$(TILE_GRT_KEY)): $(call stamp,dwf_tile,cts,$(TILE_CTS_KEY))
+	$(call stage,dwf_tile,grt,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' do-grt)
+
+tile-route: $(call stamp,dwf_tile,route,$(TILE_ROUTE_KEY))
+$(call stamp,dwf_tile,route,$(TILE_ROUTE_KEY)): $(call stamp,dwf_tile,grt,$(TILE_GRT_KEY))
+	$(call stage,dwf_tile,route,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+tile-finish: $(call stamp,dwf_tile,finish,$(TILE_FINISH_KEY))
+$(call stamp,dwf_tile,finish,$(TILE_FINISH_KEY)): $(call stamp,dwf_tile,route,$(TILE_ROUTE_KEY))
+	$(call stage,dwf_tile,finish,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' do-finish do-gds)
+
 tile-abstract: $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY))
-$(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY)): $(call stamp,dwf_tile,place,$(TILE_PLACE_KEY))
+$(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY)): $(TILE_VIEWS_STAMP)
 	$(call stage,dwf_tile,abstract,for corner in slow fast typical; do \
-	  $(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' CORNERS=$$corner run \
+	  $(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_VIEWS_FROM) run \
 	    RUN_SCRIPT=$(DWF_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; done)
 
 # ----------------------------------------------------------------------------
@@ -129,6 +172,23 @@ $(call stamp,dwf_top,floorplan,$(TOP_FLOORPLAN_KEY)): $(call stamp,dwf_top,synth
 top-place: $(call stamp,dwf_top,place,$(TOP_PLACE_KEY))
 $(call stamp,dwf_top,place,$(TOP_PLACE_KEY)): $(call stamp,dwf_top,floorplan,$(TOP_FLOORPLAN_KEY))
 	$(call stage,dwf_top,place,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-place)
+
+top-cts: $(call stamp,dwf_top,cts,$(TOP_CTS_KEY))
+$(call stamp,dwf_top,cts,$(TOP_CTS_KEY)): $(call stamp,dwf_top,place,$(TOP_PLACE_KEY))
+	$(call stage,dwf_top,cts,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-cts)
+
+top-grt: $(call stamp,dwf_top,grt,$(TOP_GRT_KEY))
+$(call stamp,dwf_top,grt,$(TOP_GRT_KEY)): $(call stamp,dwf_top,cts,$(TOP_CTS_KEY))
+	$(call stage,dwf_top,grt,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-grt)
+
+top-route: $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY))
+$(call stamp,dwf_top,route,$(TOP_ROUTE_KEY)): $(call stamp,dwf_top,grt,$(TOP_GRT_KEY))
+	$(call stage,dwf_top,route,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-finish: $(call stamp,dwf_top,finish,$(TOP_FINISH_KEY))
+$(call stamp,dwf_top,finish,$(TOP_FINISH_KEY)): $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY))
+	$(call stage,dwf_top,finish,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-finish do-gds)
 
 # ----------------------------------------------------------------------------
 # Reports, pictures and the floorplan check of a placed level

@@ -57,13 +57,27 @@ module dwf_top (
     .rst_n_out (ring_reset_n)
   );
 
-  // One distribution register placed at each tile
-  always_ff @(posedge core_clk) begin
-    tile_reset_n <= {8{core_reset_n}};
+  // Two distribution registers for each tile, one on the way and one at the
+  // tile, so that no reset wire crosses the die in one cycle. Synthesis keeps
+  // the copies apart (the flow marks the *_dist registers keep).
+  for (genvar tile = 0; tile < 8; tile++) begin : g_reset
+    logic reset_mid_dist;
+    logic reset_tile_dist;
+
+    always_ff @(posedge core_clk) begin
+      reset_mid_dist  <= core_reset_n;
+      reset_tile_dist <= reset_mid_dist;
+    end
+
+    assign tile_reset_n[tile] = reset_tile_dist;
   end
 
-  // Chains are stitched in the flow
-  assign scan_out = 20'd0;
+  // Chains 0 to 15 run through the tiles, two each, and are stitched inside
+  // them; chains 16 to 19 are the top's own and are stitched in the flow
+  logic [7:0][1:0] tile_scan_out;
+
+  assign scan_out[15:0]  = tile_scan_out;
+  assign scan_out[19:16] = 4'd0;
 
   // ==========================================================================
   // Interconnect
@@ -125,6 +139,11 @@ module dwf_top (
   logic [7:0]        result_ready;
   logic [7:0]        stack_free;
   logic              group_done;
+  logic              seq_done_core;
+  logic [63:0]       out_data;
+  logic              out_first;
+  logic              out_valid;
+  logic              out_ready;
 
   logic              coef_request;
   logic              coef_kind;
@@ -178,7 +197,7 @@ module dwf_top (
     .scan_en            (scan_en),
     .seq_start          (seq_start),
     .seq_stall          (seq_stall),
-    .seq_done           (seq_done),
+    .seq_done           (seq_done_core),
     .queue_valid        (queue_valid),
     .queue_end_of_pass  (queue_end_of_pass),
     .queue_descriptor   (queue_descriptor),
@@ -251,12 +270,34 @@ module dwf_top (
     .result_data  (result_data),
     .result_valid (result_valid),
     .result_ready (result_ready),
+    .out_data     (out_data),
+    .out_first    (out_first),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready)
+  );
+
+  egress_port u_egress_port (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .in_data      (out_data),
+    .in_first     (out_first),
+    .in_valid     (out_valid),
+    .in_ready     (out_ready),
     .egress_data  (egress_data),
     .egress_first (egress_first),
     .egress_valid (egress_valid),
     .egress_ready (egress_ready),
     .group_done   (group_done)
   );
+
+  // seq_done leaves through a register of its own at the south edge
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n)
+      seq_done <= 1'b0;
+    else
+      seq_done <= seq_done_core;
+  end
 
   // ==========================================================================
   // Ring node
@@ -360,7 +401,7 @@ module dwf_top (
       .core_rst_n    (tile_reset_n[tile]),
       .scan_en       (scan_en),
       .scan_in       (scan_in[2 * tile +: 2]),
-      .scan_out      (),
+      .scan_out      (tile_scan_out[tile]),
       .cmd_valid     (cmd_valid[tile]),
       .cmd_direction (cmd_direction[tile]),
       .cmd_slice     (cmd_slice[tile]),

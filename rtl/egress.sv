@@ -1,5 +1,5 @@
 // ============================================================================
-// egress.sv  Result collection from the tiles and egress port FIFO
+// egress.sv  Result collection from the tiles, in tile order, with a store
 // ============================================================================
 
 module egress (
@@ -11,16 +11,13 @@ module egress (
   input  logic [7:0]       result_valid,
   output logic [7:0]       result_ready,
 
-  output logic [63:0]      egress_data,
-  output logic             egress_first,
-  output logic             egress_valid,
-  input  logic             egress_ready,
-
-  output logic             group_done
+  output logic [63:0]      out_data,
+  output logic             out_first,
+  output logic             out_valid,
+  input  logic             out_ready
 );
 
   localparam int STORE_DEPTH = 3;
-  localparam int GROUP_WORDS = 768;
 
   logic [2:0]  tile;
   logic [2:0]  word;
@@ -37,7 +34,6 @@ module egress (
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  total_next;
-  logic [9:0]  out_count;
 
   logic [63:0] store_data  [STORE_DEPTH];
   logic        store_first [STORE_DEPTH];
@@ -66,7 +62,7 @@ module egress (
   end
 
   // Registered ready leaves room for the word that may arrive meanwhile
-  assign total_next = 3'(store_count) + 3'(egress_valid) + 3'(push) - 3'(pop);
+  assign total_next = 3'(store_count) + 3'(out_valid) + 3'(push) - 3'(pop);
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
@@ -81,22 +77,22 @@ module egress (
   // Output register and store
   // ==========================================================================
 
-  // egress_ready reaches only enables and counters, never a data select
-  assign pop        = egress_valid && egress_ready;
-  assign out_load   = pop || !egress_valid;
+  // out_ready is the egress port's registered ready
+  assign pop        = out_valid && out_ready;
+  assign out_load   = pop || !out_valid;
   assign bypass     = out_load && (store_count == 2'd0);
   assign store_pop  = out_load && (store_count != 2'd0);
   assign store_push = push && !bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      egress_valid  <= 1'b0;
+      out_valid     <= 1'b0;
       store_count   <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
     end else begin
       if (out_load)
-        egress_valid <= (store_count != 2'd0) || push;
+        out_valid <= (store_count != 2'd0) || push;
       store_count <= store_count + 2'(store_push) - 2'(store_pop);
       if (store_push)
         write_pointer <= (write_pointer == 2'(STORE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
@@ -116,11 +112,11 @@ module egress (
 
   always_ff @(posedge out_clk) begin
     if (store_count != 2'd0) begin
-      egress_data  <= store_data[read_pointer];
-      egress_first <= store_first[read_pointer];
+      out_data  <= store_data[read_pointer];
+      out_first <= store_first[read_pointer];
     end else begin
-      egress_data  <= push_data;
-      egress_first <= push_first;
+      out_data  <= push_data;
+      out_first <= push_first;
     end
   end
 
@@ -143,25 +139,6 @@ module egress (
 
     assign store_data[index]  = data;
     assign store_first[index] = first;
-  end
-
-  // ==========================================================================
-  // Group count
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_count  <= 10'd0;
-      group_done <= 1'b0;
-    end else begin
-      group_done <= pop && (out_count == 10'(GROUP_WORDS - 1));
-      if (pop) begin
-        if (out_count == 10'(GROUP_WORDS - 1))
-          out_count <= 10'd0;
-        else
-          out_count <= out_count + 10'd1;
-      end
-    end
   end
 
 endmodule

@@ -60,6 +60,10 @@ module sweep_unit (
 
   logic [1:0][5:0]      lane_seq;
   logic [1:0][3:0]      lane_index;
+  logic [1:0][11:0]     lane_select;
+  logic [1:0][15:0]     lane_recursion_mantissa;
+  logic [1:0][11:0]     lane_recursion_exponent;
+  logic [15:0]          lane_y15_mantissa;
   logic [1:0][59:0]     lane_word;
   logic [1:0]           lane_issue;
   logic [1:0]           lane_forward;
@@ -326,6 +330,24 @@ module sweep_unit (
   // written. Word 1 holds half the exponent, so the upper lane starts a slice
   // only with words 0 and 1 present; the lower lane has word 1 once word 3
   // is in, since reads return in order.
+  // The recursion operands are chosen by a one-hot copy of each lane's
+  // component index, an AND-OR of twelve words, so that no index decode
+  // stands ahead of the lane multipliers
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_recursion_mantissa[l] = '0;
+      lane_recursion_exponent[l] = '0;
+      for (int k = 0; k < 12; k++) begin
+        lane_recursion_mantissa[l] |= {16{lane_select[l][k]}} & recursion_mantissa[k];
+        lane_recursion_exponent[l] |= {12{lane_select[l][k]}} & recursion_exponent[k];
+      end
+    end
+    lane_y15_mantissa = '0;
+    for (int k = 0; k < 12; k++) begin
+      lane_y15_mantissa |= {16{lane_select[0][k]}} & y15_mantissa[k];
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [5:0] seq;
@@ -352,14 +374,14 @@ module sweep_unit (
       lane_tag[l]        = {seq, lane_index[l], lane_exponent[l]};
       if (l == 0) begin
         lane_coef_b[l]     = coef_upper[parity[0]];
-        lane_mantissa_b[l] = lane_forward[l] ? recursion_mantissa[lane_index[l]] : y15_mantissa[lane_index[l]];
-        lane_exponent_b[l] = lane_forward[l] ? recursion_exponent[lane_index[l]] : 12'(y15_exponent);
+        lane_mantissa_b[l] = lane_forward[l] ? lane_recursion_mantissa[l] : lane_y15_mantissa;
+        lane_exponent_b[l] = lane_forward[l] ? lane_recursion_exponent[l] : 12'(y15_exponent);
         lane_zero_b[l]     = lane_forward[l] ? (lane_slice[l] == 4'd0) : (lane_slice[l] == 4'd15);
         lane_increment_b[l] = !lane_forward[l];
       end else begin
         lane_coef_b[l]     = lane_forward[l] ? ((lane_slice[l] == 4'd15) ? ONE : coef_lower[parity[0]]) : coef_lower[parity[0]];
-        lane_mantissa_b[l] = lane_forward[l] ? lane_mantissa[l] : recursion_mantissa[lane_index[l]];
-        lane_exponent_b[l] = lane_forward[l] ? 12'(lane_exponent[l]) : recursion_exponent[lane_index[l]];
+        lane_mantissa_b[l] = lane_forward[l] ? lane_mantissa[l] : lane_recursion_mantissa[l];
+        lane_exponent_b[l] = lane_forward[l] ? 12'(lane_exponent[l]) : lane_recursion_exponent[l];
         lane_zero_b[l]     = lane_forward[l] || (lane_slice[l] == 4'd15);
         lane_increment_b[l] = 1'b0;
       end
@@ -378,19 +400,23 @@ module sweep_unit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_seq   <= {6'd32, 6'd32};
-      lane_index <= '0;
+      lane_seq    <= {6'd32, 6'd32};
+      lane_index  <= '0;
+      lane_select <= {12'd1, 12'd1};
     end else if (start && !active) begin
-      lane_seq   <= '0;
-      lane_index <= '0;
+      lane_seq    <= '0;
+      lane_index  <= '0;
+      lane_select <= {12'd1, 12'd1};
     end else begin
       for (int l = 0; l < 2; l++) begin
         if (lane_issue[l]) begin
           if (lane_index[l] == 4'd11) begin
-            lane_index[l] <= '0;
-            lane_seq[l]   <= lane_seq[l] + 6'd1;
+            lane_index[l]  <= '0;
+            lane_select[l] <= 12'd1;
+            lane_seq[l]    <= lane_seq[l] + 6'd1;
           end else begin
-            lane_index[l] <= lane_index[l] + 4'd1;
+            lane_index[l]  <= lane_index[l] + 4'd1;
+            lane_select[l] <= {lane_select[l][10:0], 1'b0};
           end
         end
       end

@@ -21,6 +21,7 @@ No. Run                                Stage     WNS    TNS        Hold   Overfl
 003 Tile, N = 4, final RTL (iter5)     synthesis +86.6  0          -      -        -     -
 004 Tile, N = 4, re-pipelined RTL      placement -61.2  -3,678     -      -        -     19,158
 005 Top, N = 6, first RTL              global    -4,462 -          -      -        -     5,287
+006 Top, N = 4, blocked tile rows      placement -177.0 -1,247     -      -        -     5,905
 === ================================== ========= ====== ========== ====== ======== ===== ===========
 
 The records of these runs are in this folder, one file a run number.

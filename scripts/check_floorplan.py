@@ -170,9 +170,10 @@ def check_layers(report, targets, settings, limits, block):
 # Pin sides and order
 # ----------------------------------------------------------------------------
 def check_pins(report, settings, block):
-    groups = {}
+    order, groups = {}, {}
     for side in ("south", "north", "west", "east"):
-        for base in settings.get(f"DWF_PINS_{side.upper()}", "").split():
+        order[side] = settings.get(f"DWF_PINS_{side.upper()}", "").split()
+        for base in order[side]:
             groups[base] = side
     if not groups:
         report.item("pin sides", False, "the configuration names no pin groups")
@@ -200,7 +201,7 @@ def check_pins(report, settings, block):
 
     order_errors = []
     for side, pins in along.items():
-        wanted = [base for base in settings[f"DWF_PINS_{side.upper()}"].split()]
+        wanted = order[side]
         seen = [port_base(name) for _, name in sorted(pins)]
         compressed = [base for number, base in enumerate(seen) if number == 0 or seen[number - 1] != base]
         if compressed != [base for base in wanted if base in compressed]:
@@ -367,7 +368,7 @@ def next_links(net, depth=0):
             found.append(("flop", inst, None))
         elif master.isBlock() and re.fullmatch(r"scan_in\[\d+\]", pin):
             found.append(("block", inst, pin))
-        elif iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master.getName()) and depth < 8:
+        elif iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master.getName()) and depth < 64:
             outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
             if outputs and outputs[0].getNet() is not None:
                 found += next_links(outputs[0].getNet(), depth + 1)
@@ -380,7 +381,7 @@ def reaches_port(net, depth=0):
             return bterm.getName()
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster()
-        if iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master.getName()) and depth < 8:
+        if iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master.getName()) and depth < 64:
             outputs = [term for term in iterm.getInst().getITerms() if term.isOutputSignal()]
             if outputs and outputs[0].getNet() is not None:
                 port = reaches_port(outputs[0].getNet(), depth + 1)

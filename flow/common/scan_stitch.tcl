@@ -139,7 +139,10 @@ foreach bterm [$block getBTerms] {
       set net [odb::dbNet_create $block "[$inst getName]_scan_out_$inner"]
       $inner_out connect $net
     }
-    scan_replace_port_net $block [$block findBTerm "scan_out\[$chain\]"] $net
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {[$out getNet] ne $net} {
+      scan_replace_port_net $block $out $net
+    }
     incr block_chains
   }
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# write_abstract.tcl  Placed tile's LEF and its timing view for one corner
+# write_abstract.tcl  A tile's LEF and its timing view for one corner
 # ============================================================================
 
 # One corner a run: with several loaded, every view takes the slow
@@ -14,12 +14,32 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
+# From the clock tree on, the views carry the tile's own clock latency
+set source $::env(ABSTRACT_SOURCE)
+set has_tree [expr {![string match 3_* $source]}]
+if {$has_tree} {
+  set ::clock_tree_built 1
+}
+
 # The views carry no driving cell, because write_timing_model would add it
 # to every arc
 set ::abstract_view 1
 read_sdc $::env(DWF_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# A routed source is extracted (OpenRCX, the platform's rules); an earlier
+# one is estimated from placement
+if {[string match 6_* $source]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/abstract_$view_corner.spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {$has_tree} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set out_dir $::env(DWF_ABSTRACT_DIR)

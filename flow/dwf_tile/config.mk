@@ -70,3 +70,8 @@ export HOLD_SLACK_MARGIN = 10
 # ----------------------------------------------------------------------------
 export ABSTRACT_SOURCE  = 3_place
 export DWF_ABSTRACT_DIR = $(WORK_HOME)/abstract
+
+# ----------------------------------------------------------------------------
+# Clock tree and later stages
+# ----------------------------------------------------------------------------
+include $(DWF_ROOT)/flow/dwf_tile/late.mk

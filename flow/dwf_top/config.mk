@@ -86,3 +86,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL  = $(DWF_ROOT)/flow/common/evacuate_blockages.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export HOLD_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree and later stages
+# ----------------------------------------------------------------------------
+include $(DWF_ROOT)/flow/dwf_top/late.mk

@@ -1,0 +1,14 @@
+# ============================================================================
+# late.mk  Clock tree, routing and finishing settings of the top
+# ============================================================================
+#
+# Kept apart from config.mk so that they key only the stages from the clock
+# tree on (flow/flow.mk).
+
+# Clock tree: LVT BUFx12 buffers, clock wires estimated on M5 (layer_rc.tcl);
+# timing is repaired once the port budgets follow the tree (post_cts.tcl)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DWF_ROOT)/flow/common/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 5
+

@@ -488,7 +488,11 @@ inside the tile, and the skew budget of 100 ps as 40 ps inside a tile and
 60 ps between the tiles' pins and the top's register groups.
 
 The static drop of 3% a rail is split as 1.0% inside the tile and 2.0% at
-the top. The SRAMs are taken at 2.0 mW (256 x 128), 1.2 mW (256 x 64) and
+the top. The top's M8 and M9 mesh is fed from bumps on a 50 um pitch for
+each rail, at VDD (6.28 + 50i, 6.28 + 50j) um and VSS (28.08 + 50i,
+28.08 + 50j) um from the die's origin, each on a crossing of its own rail's
+M8 and M9 straps, for every site inside the die. The drop analysis takes
+these sites as the feed points. The SRAMs are taken at 2.0 mW (256 x 128), 1.2 mW (256 x 64) and
 0.3 mW (64 x 28). At most 32% of the cells of each level are SLVT.
 
 9. Verification

@@ -12,3 +12,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DWF_ROOT)/flow/common/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 5
 
+
+# SRAM clock pins are hung on the register tree after it is built
+export PRE_CTS_TCL      = $(DWF_ROOT)/flow/common/pre_cts.tcl
+export DWF_SRAM_MASTERS = fakeram*

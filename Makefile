@@ -8,7 +8,7 @@ SIGNOFF   ?= signoff
 export TMPDIR := /tmp
 
 .PHONY: help model-test cases cases-check check-parameter bench bench-top \
-        bench-tile mutants early ci signoff
+        bench-tile mutants early ci signoff check-timing check-vt check-layout checks
 
 help:
 	@echo "targets: model-test cases cases-check check-parameter bench mutants"
@@ -57,6 +57,44 @@ mutants:
 early: tile-place top-synth
 	$(SIGNOFF) run signoff/dwf_tile.toml --early build/flow/dwf_tile/results/asap7/dwf_tile/base/3_place.odb
 	$(SIGNOFF) run signoff/dwf_top.toml --early build/flow/dwf_top/results/asap7/dwf_top/base/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Own checks of the finished levels: flat timing, SLVT share, layout figures
+# ----------------------------------------------------------------------------
+TILE_RESULTS := build/flow/dwf_tile/results/asap7/dwf_tile/base
+TOP_RESULTS  := build/flow/dwf_top/results/asap7/dwf_top/base
+
+check-timing:
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner sta -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
+check-vt:
+	openroad -python -exit -threads 1 scripts/vt_share.py $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+# The tile's utilisation target is that of its placement, before the tree
+# and hold buffers; the channels are those of the finished top
+check-layout:
+	openroad -python -exit -threads 1 scripts/layout_figures.py \
+	  --tile $(TILE_RESULTS)/3_place.odb --top $(TOP_RESULTS)/6_final.odb
+
+checks: check-timing check-vt check-layout
+
+# ----------------------------------------------------------------------------
+# Full sign-off: both levels to GDS from a clean checkout, then every check
+# ----------------------------------------------------------------------------
+# The top is built on the finished tile's views. Every step runs, and the
+# target fails at the end if any did.
+signoff:
+	$(MAKE) tile-finish tile-final-image NUM_CORES=8 TILE_VIEWS_FROM=6_final
+	$(MAKE) top-finish top-final-image NUM_CORES=4 TILE_VIEWS_FROM=6_final
+	@status=0; \
+	$(SIGNOFF) run signoff/dwf_tile.toml --record || status=1; \
+	$(SIGNOFF) run signoff/dwf_top.toml --record || status=1; \
+	$(MAKE) checks NUM_CORES=4 || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xprop-sim || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

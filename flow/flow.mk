@@ -70,7 +70,10 @@ TILE_LATE   := $(DWF_ROOT)/flow/dwf_tile/late.mk
 TOP_LATE    := $(DWF_ROOT)/flow/dwf_top/late.mk
 
 # The tile's views for the top come from its placement (early runs, CI) or
-# from its finished layout: make TILE_VIEWS_FROM=6_final
+# from its finished layout: make TILE_VIEWS_FROM=6_final. The top's netlist
+# and placement depend on the tile's outline and pins, which its placement
+# fixes, and its clock tree on the views' timing, so the views key the top
+# from the clock tree on.
 TILE_VIEWS_FROM ?= 3_place
 
 TILE_SYNTH_KEY     := $(call key,$(DWF_TILE_FILES) $(TILE_CONFIG) $(DWF_ROOT)/flow/dwf_tile/flow.sdc $(DWF_ROOT)/constraints/dwf_tile.func.sdc,$(DONT_USE_SYNTH))
@@ -90,10 +93,10 @@ TILE_VIEWS_KEY   := $(TILE_PLACE_KEY)
 endif
 TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TILE_VIEWS_KEY) $(TILE_VIEWS_FROM) slow fast typical)
 
-TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl $(DWF_ROOT)/constraints/dwf_top.func.sdc,$(TILE_ABSTRACT_KEY) $(DONT_USE_SYNTH))
+TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl $(DWF_ROOT)/constraints/dwf_top.func.sdc,$(TILE_PLACE_KEY) $(DONT_USE_SYNTH))
 TOP_FLOORPLAN_KEY  := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/pdn.tcl,$(TOP_SYNTH_KEY) $(DONT_USE_PNR))
-TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
-TOP_CTS_KEY        := $(call key,$(CTS_SCRIPTS) $(DWF_ROOT)/flow/common/pre_cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY))
+TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/port_regions.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY        := $(call key,$(CTS_SCRIPTS) $(DWF_ROOT)/flow/common/pre_cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY) $(TILE_ABSTRACT_KEY))
 TOP_GRT_KEY        := $(call key,$(TOP_LATE),$(TOP_CTS_KEY) grt)
 TOP_ROUTE_KEY      := $(call key,$(TOP_LATE),$(TOP_GRT_KEY) route)
 TOP_FINISH_KEY     := $(call key,$(TOP_LATE),$(TOP_ROUTE_KEY) finish)
@@ -114,7 +117,8 @@ endef
 .PHONY: all tile top tile-synth tile-floorplan tile-place tile-abstract \
         tile-cts tile-grt tile-route tile-finish \
         top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
-        tile-report top-report tile-image top-image tile-check top-check
+        tile-report top-report tile-image top-image tile-final-image top-final-image \
+        tile-check top-check print-keys
 
 all: tile top
 tile: tile-place tile-report tile-image tile-abstract
@@ -162,7 +166,7 @@ $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY)): $(TILE_VIEWS_STAMP)
 # Top, on the tile's placed abstract
 # ----------------------------------------------------------------------------
 top-synth: $(call stamp,dwf_top,synth,$(TOP_SYNTH_KEY))
-$(call stamp,dwf_top,synth,$(TOP_SYNTH_KEY)): $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY))
+$(call stamp,dwf_top,synth,$(TOP_SYNTH_KEY)): | $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY))
 	$(call stage,dwf_top,synth,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_SYNTH)' clean_synth synth)
 
 top-floorplan: $(call stamp,dwf_top,floorplan,$(TOP_FLOORPLAN_KEY))
@@ -174,7 +178,7 @@ $(call stamp,dwf_top,place,$(TOP_PLACE_KEY)): $(call stamp,dwf_top,floorplan,$(T
 	$(call stage,dwf_top,place,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-place)
 
 top-cts: $(call stamp,dwf_top,cts,$(TOP_CTS_KEY))
-$(call stamp,dwf_top,cts,$(TOP_CTS_KEY)): $(call stamp,dwf_top,place,$(TOP_PLACE_KEY))
+$(call stamp,dwf_top,cts,$(TOP_CTS_KEY)): $(call stamp,dwf_top,place,$(TOP_PLACE_KEY)) $(call stamp,dwf_tile,abstract,$(TILE_ABSTRACT_KEY))
 	$(call stage,dwf_top,cts,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-cts)
 
 top-grt: $(call stamp,dwf_top,grt,$(TOP_GRT_KEY))
@@ -209,13 +213,29 @@ top-check: top-place
 	  --config $(TOP_CONFIG) --results $(call results,dwf_top)
 
 image = openroad -python -exit -threads 1 $(DWF_ROOT)/flow/common/dump_shapes.py \
-    $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place_shapes.txt && \
-  klayout -zz -r $(DWF_ROOT)/flow/common/save_image.py -rd shapes=$(BUILD)/$(1)/place_shapes.txt \
-    -rd out=$(DWF_ROOT)/doc/images/$(1)_place.png -rd width=$(2) -rd height=$(3)
+    $(call results,$(1))/$(4).odb $(BUILD)/$(1)/$(5)_shapes.txt && \
+  klayout -zz -r $(DWF_ROOT)/flow/common/save_image.py -rd shapes=$(BUILD)/$(1)/$(5)_shapes.txt \
+    -rd out=$(DWF_ROOT)/doc/images/$(1)_$(5).png -rd width=$(2) -rd height=$(3)
 
 tile-image: tile-place
 	@mkdir -p $(DWF_ROOT)/doc/images
-	$(call image,dwf_tile,800,1600)
+	$(call image,dwf_tile,800,1600,3_place,place)
 top-image: top-place
 	@mkdir -p $(DWF_ROOT)/doc/images
-	$(call image,dwf_top,1600,1600)
+	$(call image,dwf_top,1600,1600,3_place,place)
+
+tile-final-image: tile-finish
+	@mkdir -p $(DWF_ROOT)/doc/images
+	$(call image,dwf_tile,800,1600,6_final,final)
+top-final-image: top-finish
+	@mkdir -p $(DWF_ROOT)/doc/images
+	$(call image,dwf_top,1600,1600,6_final,final)
+
+# ----------------------------------------------------------------------------
+# Stage keys, for reading which stamps are current
+# ----------------------------------------------------------------------------
+print-keys:
+	@echo "tile synth $(TILE_SYNTH_KEY) floorplan $(TILE_FLOORPLAN_KEY) place $(TILE_PLACE_KEY) cts $(TILE_CTS_KEY)"
+	@echo "tile grt $(TILE_GRT_KEY) route $(TILE_ROUTE_KEY) finish $(TILE_FINISH_KEY) abstract $(TILE_ABSTRACT_KEY)"
+	@echo "top synth $(TOP_SYNTH_KEY) floorplan $(TOP_FLOORPLAN_KEY) place $(TOP_PLACE_KEY) cts $(TOP_CTS_KEY)"
+	@echo "top grt $(TOP_GRT_KEY) route $(TOP_ROUTE_KEY) finish $(TOP_FINISH_KEY)"

@@ -22,6 +22,10 @@ No. Run                                Stage     WNS    TNS        Hold   Overfl
 004 Tile, N = 4, re-pipelined RTL      placement -61.2  -3,678     -      -        -     19,158
 005 Top, N = 6, first RTL              global    -4,462 -          -      -        -     5,287
 006 Top, N = 4, blocked tile rows      placement -177.0 -1,247     -      -        -     5,905
+007 Tile, one-hot operand select       placement -45.6  -411       -      -        -     19,002
+007 Tile, stock tree, repaired         clock     +5.1   0          +9.6   -        -     -
+007 Tile, repaired at global route     global rt +5.0   0          +10.0  0        -     -
+007 Top, port registers unplaced       placement -243.1 -2,309     -      -        -     5,930
 === ================================== ========= ====== ========== ====== ======== ===== ===========
 
 The records of these runs are in this folder, one file a run number.

@@ -16,3 +16,8 @@ export SETUP_SLACK_MARGIN     = 5
 # SRAM clock pins are hung on the register tree after it is built
 export PRE_CTS_TCL      = $(DWF_ROOT)/flow/common/pre_cts.tcl
 export DWF_SRAM_MASTERS = fakeram*
+
+# The GDS takes the finished tile's own; the kit's fakeram macros ship no
+# layout, so the merge lets them stay empty
+export ADDITIONAL_GDS  = $(abspath $(WORK_HOME)/../dwf_tile/results/asap7/dwf_tile/base/6_final.gds)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -8,7 +8,8 @@ SIGNOFF   ?= signoff
 export TMPDIR := /tmp
 
 .PHONY: help model-test cases cases-check check-parameter bench bench-top \
-        bench-tile mutants early ci signoff check-timing check-vt check-layout checks
+        bench-tile mutants early ci signoff check-timing check-vt check-layout checks \
+        scan-sim scan-sim-tile xprop-sim
 
 help:
 	@echo "targets: model-test cases cases-check check-parameter bench mutants"
@@ -46,7 +47,7 @@ bench-tile:
 	$(SIGNOFF) run signoff/dwf_tile.toml --only lock,design,bench
 
 bench-top:
-	$(SIGNOFF) run signoff/dwf_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dwf_top.toml --only lock,design,bench,coverage
 
 mutants:
 	$(SIGNOFF) run signoff/dwf_top.toml --only mutants
@@ -79,6 +80,18 @@ check-layout:
 	  --tile $(TILE_RESULTS)/3_place.odb --top $(TOP_RESULTS)/6_final.odb
 
 checks: check-timing check-vt check-layout
+
+# ----------------------------------------------------------------------------
+# Scan shift of the final netlists, four-state reset check of the RTL
+# ----------------------------------------------------------------------------
+scan-sim:
+	$(PYTHON) tests/scan/run_scan_sim.py --mode top --threads $(NUM_CORES)
+
+scan-sim-tile:
+	$(PYTHON) tests/scan/run_scan_sim.py --mode tile --threads $(NUM_CORES)
+
+xprop-sim:
+	DWF_TOP_FILES='$(DWF_TOP_FILES)' tests/xprop/run_xprop.sh
 
 # ----------------------------------------------------------------------------
 # Full sign-off: both levels to GDS from a clean checkout, then every check

@@ -80,7 +80,8 @@
       "+test=both_resets",
       "+test=coef",
       "+test=errors",
-      "+test=precision"
+      "+test=precision",
+      "+test=bank_buffers"
     ]
   },
   "spec": "doc/specification.rst",

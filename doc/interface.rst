@@ -353,11 +353,13 @@ starts after it. A COEF_DATA write whose frame ends at least 40 ns before
 7. Resets
 =========
 
-Each reset input passes two synchroniser stages, and the core's reset one
-more distribution stage. A domain is therefore in reset from at most the
-third rising edge of its clock after its reset input falls until at most the
-third rising edge after it rises. The minimum lengths below clear every
-synchroniser, pipeline and handshake of the domain.
+Each reset input passes two synchroniser stages. The core's reset reaches
+each tile through two more distribution stages. The core domain is
+therefore in reset from at most the fourth rising edge of ``core_clk`` after
+``core_rst_n`` falls until at most the fourth rising edge after it rises,
+and the ring domain likewise within three edges of ``ring_clk``. The
+minimum lengths below clear every synchroniser, pipeline and handshake of
+the domain.
 
 ============ ================= ====================================================
 Reset        Minimum low time  Effect

@@ -566,6 +566,8 @@ coef            Coefficient writes during a pass, a write just before ``seq_star
                 status bits, ring forwarding and cut frames
 errors          Dropped packets and ``packet_error``
 precision       The -0.6 sweep case
+bank_buffers    Stack packets cut after their first beat against bank reads, and a
+                spinor bank's write buffer filled to its last entry
 =============== ===========================================================================
 
 The steady-state rate is measured from the first egress word of group 1 to

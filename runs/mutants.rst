@@ -6,45 +6,111 @@
 Surviving mutants
 =================
 
-``make mutants`` (``signoff run signoff/dwf_top.toml --only mutants``) drew
-30 mutants over all modules and 20 in control logic. The testbench caught 23
-of the 30 (26 needed) and 16 of the 20 (14 needed). The sign-off command did
-not try its own proof on the survivors, because the design is too large.
+1. Result
+=========
 
-One survivor of the first draw (a STATUS read that cleared status bits) was
-caught once the ``errors`` run read STATUS with every data bit set and checked
-that nothing cleared. For each remaining survivor the RTL was traced to find
-an effect at the ports. None was found, so no test can catch them without a
-change of the design or the draw, and neither is made. The reasons are listed
-below. They rest on reading the RTL and, for the repack index, on one
-experiment with the same fault moved to the other ring. None is a proof.
+``make mutants`` (``signoff run signoff/dwf_top.toml --only mutants``)
+draws 30 mutants over all modules and 20 in control logic from the RTL with
+the egress port unit, the ``seq_done`` output register and the reset
+distribution registers of each tile. The sign-off command did not try its
+proof on the survivors, because the design is too large. The results with
+the twelve runs of the testbench are given below.
 
-============================================= ================================================
-Survivor                                      Reason no port shows it
-============================================= ================================================
-Spinor bank write buffer, ``head_from_tail``  The tail entry never fills. A bank receives an
-and ``tail_valid``                            ingress beat at most every 8 cycles, and a bank
-                                              read holds its port for 3 cycles in every
-                                              direction.
-Scheduler ``spacing`` reset value             The counter reaches 0 within 8 cycles, and no
-                                              direction is issued before the 64-cycle
-                                              coefficient copy ends.
-Pairing buffer ``waiting_run``                With one value stream, requests arrive at least
-                                              4 values apart and a run lasts 4 cycles.
-Hop ``pack_index`` bit 4 (ring 0)             Ring 0's index is at most 11. The same fault on
-                                              ring 1 was caught at once by ``traffic``.
-Repack entry write enable for index 22        Driven by ring 0's index, which never reaches 22.
-Pairing buffer ``out_slice[3]``               Nothing reads the slice tag at that point.
-Ring clock-gate enable stuck at 1             Power only: without a step the ring registers
-                                              load their own value.
-``mult_28x16`` constant bit                   The other operand bit is a constant 0 there.
-Tile ``site_start`` reset lost                The command input is already low during the
-                                              tile's reset, which comes a cycle after the
-                                              network's.
-Tile 6 ``site_start`` never set               The scheduler ANDs every tile's ``stack_free``,
-                                              and tile 7 drains after tile 6.
-============================================= ================================================
+============== ====== ====== ====== ===============================
+Draw           Drawn  Caught Needed Survivors
+============== ====== ====== ====== ===============================
+All modules    30     23     26     5, 7, 13, 15, 16, 21, 25
+Control logic  20     15     14     92, 93, 99, 101, 105
+============== ====== ====== ====== ===============================
 
-The last survivor is hidden by the fixed egress order, not by logic: it would
-show if tile 7 could drain before tile 6. The miss stands in
-``signoff/pending``.
+The control draw passes. The draw over all modules cannot pass with this
+seed, because none of its seven survivors can change a port in a run that
+the interface allows. The miss stands in ``signoff/pending``.
+
+2. Survivors over all modules
+=============================
+
+Each survivor and the reason that no port shows it are listed below. The
+numbers are those of ``mutants/mutants.csv``. The reasons rest on the RTL
+and on the rules of the interface document, and none is a formal proof.
+
+=== ============================================ ===============================================
+No. Mutant                                       Reason no port shows it
+=== ============================================ ===============================================
+5   Spinor bank 0 write buffer: the select of    The tail entry fills only when two bank 0
+    the head address, ``head_from_tail``, stuck  writes come three cycles apart and a bank read
+    at 0, so a head loaded from the tail takes   starts in the cycle after the first. The head
+    the address on the write bus                 then loads from the tail in the cycle after the
+                                                 read, and the write bus holds either the tail's
+                                                 own beat or the next beat of its packet. Payload
+                                                 beats 8r and 8r + 1 both go to row r, so both
+                                                 addresses are equal.
+7   Scheduler ``spacing``: reset value 8         The counter reaches 0 within 8 cycles of the
+    instead of 0                                 reset, and no direction is issued before the
+                                                 64-cycle coefficient copy of a pass ends.
+13  Pairing buffer of tile 5: ``waiting_run``    At four multipliers a colour group completes
+    length bit 1 inverted                        every 6 cycles and its run lasts 4, so
+                                                 ``waiting`` is never set and ``waiting_run`` is
+                                                 never read.
+15  Hop unit of tile 5: bit 4 of the upper       The upper ring's index is 6 x spin + 2 x colour
+    ring's ``pack_index`` stuck at 0             + part, at most 11, so bit 4 is always 0.
+16  Sweep lane 1 of tile 7: ``small_zero`` stuck The select only forces the alignment distance to
+    at 0 as the select of the alignment distance 0 for a zero product. The product itself is set
+                                                 to zero by its own register, and a zero shifted
+                                                 by any distance stays zero with no sticky bit.
+21  Hop multiplier of tile 4: slice tag bit 3    The tag passes through the pairing buffer to
+    stuck at 0                                   its slice output, which nothing reads. The
+                                                 repacking takes the slice from the command.
+25  Lower accumulator ring of tile 5: clock gate Without a step every plain ring position loads
+    enable of the plain positions stuck at 1     its own value, so the extra clocks cost power
+                                                 only.
+=== ============================================ ===============================================
+
+Mutant 5 sits on the address path of an entry move that the testbench now
+reaches. The ``bank_buffers`` run sends stack packets cut after their first
+payload beat, followed by the full packet, while a group reads the banks,
+and releases ``seq_stall`` at a different beat in each of four attempts so
+that one attempt puts the second bank 0 write in the tail entry. The same
+fault on the data path of that move (the head taking the data on the write
+bus) fails ``bank_buffers`` and no other run. It was applied to a copy of
+the RTL outside the repository.
+
+3. Survivors in control logic
+=============================
+
+The survivors of the control draw are listed below.
+
+=== ============================================ ===============================================
+No. Mutant                                       Reason no port shows it
+=== ============================================ ===============================================
+92  Tile 6: reset of ``site_start`` lost         The tile's reset comes through two distribution
+                                                 registers after the network's, so the command
+                                                 input is already low and the register computes
+                                                 0. Tile 6 is also covered by tile 7, as for 99.
+93  Sweep lane 0 of tile 0: load enable of       The normaliser reads ``align_big`` only in
+    ``align_big`` stuck at 1                     cycles with ``align_valid`` high, which follow
+                                                 the same loads as before. Loads in idle cycles
+                                                 are never used.
+99  Tile 6: ``site_start`` never set (direction  ``site_start`` only marks a stack busy for
+    0 compare stuck at 0)                        ``stack_free``, which the scheduler ANDs over
+                                                 the tiles. All tiles take the same commands,
+                                                 and tile 7 drains every stack after tile 6
+                                                 because the egress takes the tiles in turn, so
+                                                 tile 7 is busy whenever tile 6 would be.
+101 Spinor bank 5 write buffer: the tail entry   The tail entry of bank b fills only when two
+    clears in every cycle                        writes to it come within 3 cycles. Writes to
+                                                 bank b are at least b + 3 cycles apart (a cut
+                                                 packet repeats its header and beats 0 to b), 8
+                                                 for bank 5, and a bank read holds the port for
+                                                 3 cycles. Only bank 0 can fill its tail.
+105 Repacking of tile 4: write enable of entry   The enable belongs to the upper ring's input,
+    22 from the upper ring's input stuck at 0    whose index is at most 11 (see 15).
+=== ============================================ ===============================================
+
+4. Earlier draw
+===============
+
+On the RTL before the egress port unit the draw caught 23 of 30 and 16 of
+20. One survivor of the first draw, a STATUS read that cleared status bits,
+was caught once the ``errors`` run read STATUS with every data bit set and
+checked that nothing cleared.

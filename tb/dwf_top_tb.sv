@@ -165,6 +165,7 @@ module dwf_top_tb;
   // from the fourth edge after it rises. Outputs are checked idle from the
   // fourth edge after the fall up to and including the second edge after the
   // rise, which every reading of the reset definition puts inside the reset.
+  // Nothing is checked while test_mode bypasses the synchronisers.
   int core_low_edges   = 0;
   int core_high_edges  = 1000;
   bit core_rst_sampled = 1'b1;
@@ -188,7 +189,7 @@ module dwf_top_tb;
     core_low_edges   <= low;
     core_high_edges  <= high;
     core_rst_sampled <= core_rst_n;
-    core_window      <= low >= 4 && (!core_rst_n || high <= 2);
+    core_window      <= low >= 4 && (!core_rst_n || high <= 2) && !test_mode;
   end
 
   always @(posedge ring_clk) begin
@@ -205,7 +206,7 @@ module dwf_top_tb;
     ring_low_edges   <= low;
     ring_high_edges  <= high;
     ring_rst_sampled <= ring_rst_n;
-    ring_window      <= low >= 4 && (!ring_rst_n || high <= 2);
+    ring_window      <= low >= 4 && (!ring_rst_n || high <= 2) && !test_mode;
   end
 
   function automatic bit core_outputs_idle();
@@ -686,6 +687,13 @@ module dwf_top_tb;
     seq_start = 1'b0;
   endtask
 
+  task automatic pulse_seq_start_now();
+    @(negedge core_clk);
+    seq_start = 1'b1;
+    @(negedge core_clk);
+    seq_start = 1'b0;
+  endtask
+
   task automatic wait_done(input int done_before, input int limit);
     int waited = 0;
     while (done_count == done_before && waited < limit) begin
@@ -1125,6 +1133,131 @@ module dwf_top_tb;
     finish_run(5'b00000);
   endtask
 
+  // Back-to-back beats, with seq_stall released when beat release_at is first offered
+  logic [128:0] burst [$];
+
+  task automatic offer_burst(input int release_at);
+    int index = 0;
+    while (index < burst.size()) begin
+      @(negedge core_clk);
+      if (index == release_at)
+        seq_stall = 1'b0;
+      ingress_valid = 1'b1;
+      ingress_first = burst[index][128];
+      ingress_data  = burst[index][127:0];
+      if (ingress_ready)
+        index++;
+    end
+    @(negedge core_clk);
+    ingress_valid = 1'b0;
+  endtask
+
+  // Cut stack packets against bank reads. Each attempt sends a stack packet
+  // cut after its first payload beat and then the full packet, so two bank 0
+  // writes come three cycles apart while the first group reads the banks.
+  // Both wait in the two-beat buffer only when a read starts in the cycle
+  // after the first write, so seq_stall is released at a different beat in
+  // each attempt. The second group reads the slots of all attempts.
+  localparam int CUT_ATTEMPTS = 4;
+
+  task automatic test_bank_buffers();
+    int           stack_header      = -1;
+    int           link_header       = -1;
+    int           descriptor_header = -1;
+    int           end_header        = -1;
+    int           slots [CUT_ATTEMPTS];
+    int           count;
+    int           done_before;
+    logic [127:0] header;
+    logic [383:0] field;
+    load_case("single", 1'b0);
+    watchdog_cycles = 30000;
+    for (int index = 0; index < stream_beats; index++) begin
+      if (stream[index][128] && stream[index][3:0] == 4'd2 && stack_header < 0)
+        stack_header = index;
+      if (stream[index][128] && stream[index][3:0] == 4'd3 && link_header < 0)
+        link_header = index;
+      if (stream[index][128] && stream[index][3:0] == 4'd4 && descriptor_header < 0)
+        descriptor_header = index;
+      if (stream[index][128] && stream[index][3:0] == 4'd5 && end_header < 0)
+        end_header = index;
+    end
+    if (stack_header < 0 || link_header < 0 || descriptor_header < 0 || end_header != descriptor_header + 4 ||
+        stack_header + 384 >= stream_beats) begin
+      fail("the single case is not one stack, one link set, one descriptor and the end of pass");
+      finish_run(5'b00000);
+    end
+
+    // Slots other than the case's own
+    count = 0;
+    for (int slot = 0; slot < 5; slot++) begin
+      if (slot != int'(stream[stack_header][6:4]) && count < CUT_ATTEMPTS) begin
+        slots[count] = slot;
+        count++;
+      end
+    end
+
+    // The second group reads copies of the same stack, so it repeats the first group's words
+    for (int index = 0; index < expect_words; index++)
+      expect_main[expect_words + index] = expect_main[index];
+    expect_words = 2 * expect_words;
+
+    power_up();
+    egress_percent = 100;
+    egress_hold    = 1'b0;
+    load_table(1'b0, 1);
+    expect_pass(1'b0, 1'b0);
+    done_before = done_count;
+    pulse_seq_start();
+
+    // First group, with the link set kept for the second
+    burst.delete();
+    for (int index = 0; index < end_header; index++) begin
+      burst.push_back(stream[index]);
+      if (index == link_header)
+        burst[index][15:8] = 8'd2;
+    end
+    offer_burst(-1);
+    repeat (150)
+      @(negedge core_clk);
+
+    // Cut and full stack packets
+    for (int attempt = 0; attempt < CUT_ATTEMPTS; attempt++) begin
+      header       = stream[stack_header][127:0];
+      header[7:4]  = 4'(slots[attempt]);
+      header[15:8] = 8'd1;
+
+      seq_stall = 1'b1;
+      repeat (40)
+        @(negedge core_clk);
+      burst.delete();
+      burst.push_back({1'b1, header});
+      burst.push_back({1'b0, $urandom, $urandom, $urandom, $urandom});
+      burst.push_back({1'b1, header});
+      for (int index = stack_header + 1; index <= stack_header + 384; index++)
+        burst.push_back(stream[index]);
+      offer_burst(attempt);
+      seq_stall = 1'b0;
+    end
+
+    // Second group: in direction d every bank reads attempt slot d mod 4
+    field = {stream[descriptor_header + 3][127:0], stream[descriptor_header + 2][127:0],
+             stream[descriptor_header + 1][127:0]};
+    for (int direction = 0; direction < 8; direction++)
+      for (int bank = 0; bank < 8; bank++)
+        field[48 * direction + 24 + 3 * bank +: 3] = 3'(slots[direction % CUT_ATTEMPTS]);
+    burst.delete();
+    burst.push_back(stream[descriptor_header]);
+    burst.push_back({1'b0, field[127:0]});
+    burst.push_back({1'b0, field[255:128]});
+    burst.push_back({1'b0, field[383:256]});
+    burst.push_back(stream[end_header]);
+    offer_burst(-1);
+    wait_done(done_before, 12000);
+    check_word_count();
+    finish_run(5'b00000);
+  endtask
+
   // Random seq_stall, with one long stall that must stop the egress once the drains are empty
   bit stall_finished = 1'b0;
 
@@ -1408,6 +1541,57 @@ module dwf_top_tb;
     finish_run(5'b00000);
   endtask
 
+  // With test_mode high each reset input acts at the next rising edge of its clock
+  task automatic check_bypassed_resets();
+    @(negedge core_clk);
+    test_mode = 1'b1;
+
+    // Core
+    @(negedge core_clk);
+    if (ingress_ready !== 1'b1)
+      fail("ingress_ready is low before the core reset with test_mode high");
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    if (ingress_ready !== 1'b0)
+      fail("ingress_ready is still high one edge into a core reset with test_mode high");
+    repeat (8)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (ingress_ready !== 1'b1)
+      fail("ingress_ready is still low one edge after a core reset with test_mode high");
+
+    // Ring, with done frames passing through
+    ring_check_paused = 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data  = ring_head(0, 1'b0, 1'b1);
+    @(negedge ring_clk);
+    if (ring_out_valid !== 1'b1)
+      fail("ring_out_valid is low while bytes pass through with test_mode high");
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid is still high one edge into a ring reset with test_mode high");
+    repeat (4)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    if (ring_out_valid !== 1'b1)
+      fail("ring_out_valid is still low one edge after a ring reset with test_mode high");
+    ring_in_valid = 1'b0;
+
+    // Back to the synchronisers once both have filled with ones
+    repeat (3)
+      @(negedge ring_clk);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    @(negedge ring_clk);
+    ring_frames_out   = ring_frames_in;
+    ring_out_position = 0;
+    ring_check_paused = 1'b0;
+  endtask
+
   task automatic test_both_resets();
     load_case("single", 1'b1);
     watchdog_cycles = 40000;
@@ -1453,6 +1637,7 @@ module dwf_top_tb;
       reset_during_write(offset, offset % 2 == 0 ? 5 : 63, 1'b1);
     wait_coef_idle();
     check_status(5'b00000, "status after the resets in crossings");
+    check_bypassed_resets();
 
     // Clean pass
     egress_forbidden = 1'b0;
@@ -1463,12 +1648,25 @@ module dwf_top_tb;
     finish_run(5'b00000);
   endtask
 
+  // One pass of the single case that a held start has already begun
+  task automatic single_held_pass();
+    int done_before = done_count;
+    expect_pass(1'b0, 1'b0);
+    feed_start(0, stream_beats - 1, PAUSE_NONE, 0);
+    wait_done(done_before, 8000);
+    check_word_count();
+    feed_wait();
+    repeat (20)
+      @(negedge ring_clk);
+  endtask
+
   // Coefficient writes against passes, registers and ring forwarding
   task automatic test_coef();
     logic [31:0] value;
     int          last_cycle;
+    int          done_before;
     load_case("single", 1'b1);
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     power_up();
     egress_percent = 100;
     egress_hold    = 1'b0;
@@ -1567,28 +1765,44 @@ module dwf_top_tb;
     coef_current[5]  = coef_main[5];
     coef_current[63] = coef_main[63];
     #10;
-    @(negedge core_clk);
-    seq_start = 1'b1;
-    @(negedge core_clk);
-    seq_start = 1'b0;
+    done_before = done_count;
+    pulse_seq_start_now();
 
     // seq_start in a pass is held until it ends
     repeat (300)
       @(negedge core_clk);
-    seq_start = 1'b1;
-    @(negedge core_clk);
-    seq_start = 1'b0;
-    wait_done(done_count, 8000);
+    pulse_seq_start_now();
+    wait_done(done_before, 8000);
+
+    // A pulse in the coefficient copy of the held pass is held in turn
+    repeat (20)
+      @(negedge core_clk);
+    pulse_seq_start_now();
     check_word_count();
     feed_wait();
     repeat (20)
       @(negedge ring_clk);
     check_status(5'b01000, "status after a pass with a start held pending");
+    single_held_pass();
+    check_status(5'b01000, "status after a pass with a start held from its coefficient copy");
+
+    // A pulse in the last words of a pass is held
+    done_before = done_count;
     expect_pass(1'b0, 1'b0);
     feed_start(0, stream_beats - 1, PAUSE_NONE, 0);
-    wait_done(done_count, 8000);
+    while (words_received < words_target - 24 && done_count == done_before)
+      @(negedge core_clk);
+    if (done_count == done_before)
+      pulse_seq_start_now();
+    else
+      fail("seq_done came before the last 24 words of the pass");
+    wait_done(done_before, 8000);
     check_word_count();
     feed_wait();
+    repeat (20)
+      @(negedge ring_clk);
+    check_status(5'b01000, "status after a pass with a start held from its last words");
+    single_held_pass();
     finish_run(5'b00000);
   endtask
 
@@ -1631,17 +1845,18 @@ module dwf_top_tb;
       test_name = "";
     $display("Test %s, core clock %0.3f ns, ring clock %0.1f ns", test_name, core_period_ns, RING_PERIOD_NS);
     case (test_name)
-      "traffic":     test_traffic();
-      "workload":    test_workload();
-      "exponents":   test_plain("exponents", PAUSE_RANDOM, 10, 85);
-      "reuse":       test_reuse();
-      "stall":       test_stall();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "both_resets": test_both_resets();
-      "coef":        test_coef();
-      "errors":      test_errors();
-      "precision":   test_precision();
+      "traffic":      test_traffic();
+      "workload":     test_workload();
+      "exponents":    test_plain("exponents", PAUSE_RANDOM, 10, 85);
+      "reuse":        test_reuse();
+      "stall":        test_stall();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "both_resets":  test_both_resets();
+      "coef":         test_coef();
+      "errors":       test_errors();
+      "precision":    test_precision();
+      "bank_buffers": test_bank_buffers();
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         $display("BENCH FAIL: no test");

@@ -27,6 +27,7 @@ runs=(
   "+test=coef"
   "+test=errors"
   "+test=precision"
+  "+test=bank_buffers"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -70,7 +70,8 @@ TILE_LATE   := $(DWF_ROOT)/flow/dwf_tile/late.mk
 TOP_LATE    := $(DWF_ROOT)/flow/dwf_top/late.mk
 
 # The tile's views for the top come from its placement (early runs, CI) or
-# from its finished layout: make TILE_VIEWS_FROM=6_final. The top's netlist
+# from its finished layout: make TILE_VIEWS_FROM=6_final (4_cts, from the
+# tile's clock tree, lets the top's tree be tried early). The top's netlist
 # and placement depend on the tile's outline and pins, which its placement
 # fixes, and its clock tree on the views' timing, so the views key the top
 # from the clock tree on.
@@ -87,6 +88,9 @@ TILE_FINISH_KEY    := $(call key,$(TILE_LATE),$(TILE_ROUTE_KEY) finish)
 ifeq ($(TILE_VIEWS_FROM),6_final)
 TILE_VIEWS_STAMP := $(BUILD)/dwf_tile/stamps/finish-$(TILE_FINISH_KEY)
 TILE_VIEWS_KEY   := $(TILE_FINISH_KEY)
+else ifeq ($(TILE_VIEWS_FROM),4_cts)
+TILE_VIEWS_STAMP := $(BUILD)/dwf_tile/stamps/cts-$(TILE_CTS_KEY)
+TILE_VIEWS_KEY   := $(TILE_CTS_KEY)
 else
 TILE_VIEWS_STAMP := $(BUILD)/dwf_tile/stamps/place-$(TILE_PLACE_KEY)
 TILE_VIEWS_KEY   := $(TILE_PLACE_KEY)
@@ -95,7 +99,7 @@ TILE_ABSTRACT_KEY  := $(call key,$(DWF_ROOT)/flow/common/write_abstract.tcl,$(TI
 
 TOP_SYNTH_KEY      := $(call key,$(DWF_TOP_FILES) $(TOP_CONFIG) $(DWF_ROOT)/flow/dwf_top/flow.sdc $(DWF_ROOT)/flow/dwf_top/synth_canonicalize.tcl $(DWF_ROOT)/constraints/dwf_top.func.sdc,$(TILE_PLACE_KEY) $(DONT_USE_SYNTH))
 TOP_FLOORPLAN_KEY  := $(call key,$(FLOORPLAN_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/pdn.tcl,$(TOP_SYNTH_KEY) $(DONT_USE_PNR))
-TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/port_regions.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/port_registers.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY        := $(call key,$(CTS_SCRIPTS) $(DWF_ROOT)/flow/common/pre_cts.tcl $(TOP_LATE),$(TOP_PLACE_KEY) $(TILE_ABSTRACT_KEY))
 TOP_GRT_KEY        := $(call key,$(TOP_LATE),$(TOP_CTS_KEY) grt)
 TOP_ROUTE_KEY      := $(call key,$(TOP_LATE),$(TOP_GRT_KEY) route)

@@ -3,11 +3,10 @@
 // ============================================================================
 //
 // The port's egress_ready reaches only this unit: the output register's
-// valid, the skid entry's valid, one clock gate enable and the word count.
-// The collection side sees a registered ready (skid entry empty), so the
-// port stays apart from the tile selection and the store. Words leave in the
-// order they arrive, and a group is done when its last word is taken at the
-// port.
+// valid, the skid entry's valid, one clock gate enable and the register
+// that counts a word taken. The collection side sees a registered ready
+// (skid entry empty). A group is done when its last word is taken at the
+// port, counted a cycle later.
 
 module egress_port (
   input  logic        clk,
@@ -32,6 +31,7 @@ module egress_port (
   logic        out_load;
   logic        take;
   logic        pop;
+  logic        popped;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_first;
@@ -90,14 +90,16 @@ module egress_port (
     skid_first <= in_first;
   end
 
-  // Group count at the port
+  // Group count of the words taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      popped     <= 1'b0;
       out_count  <= 10'd0;
       group_done <= 1'b0;
     end else begin
-      group_done <= pop && (out_count == 10'(GROUP_WORDS - 1));
-      if (pop) begin
+      popped     <= pop;
+      group_done <= popped && (out_count == 10'(GROUP_WORDS - 1));
+      if (popped) begin
         if (out_count == 10'(GROUP_WORDS - 1))
           out_count <= 10'd0;
         else

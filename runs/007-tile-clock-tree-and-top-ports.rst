@@ -57,7 +57,20 @@ a pin strong enough to move a register across the die.
 Fix
 ===
 
-``flow/dwf_top/port_regions.tcl`` puts the egress port unit in a region at
-the band's east end and the sequencer's input and output registers, with
-the core reset synchroniser, in a region in the southwest corner, before
-global placement.
+A first fix put the egress port unit and the sequencer's registers in
+exclusive regions beside their pins before global placement. Global
+placement then stopped at once:
+
+::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The regions were dropped. Instead, ``egress_ready`` now reaches only four
+registers in ``egress_port`` (the output register's valid, the skid
+entry's valid, the output clock gate's enable and a register that marks a
+word taken); the word count runs a cycle later from that register. After
+global placement, ``flow/dwf_top/port_registers.tcl`` moves the
+``seq_done`` output register to the row beside its pin, so that the long
+wire is on its input, which has the whole period. Both are in the next
+run.

@@ -2,7 +2,7 @@
 # dwf_top.toml  Sign-off configuration of the block top
 # ============================================================================
 
-include  = "signoff/dwf_top.limits.toml"
+include  = ["signoff/dwf_top.limits.toml", "signoff/dwf_top.bumps.toml"]
 design   = "designs/dwf_top.json"
 patience = 4
 

@@ -76,7 +76,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DWF_ROOT)/flow/common/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DWF_ROOT)/flow/dwf_top/port_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(DWF_ROOT)/flow/dwf_top/port_registers.tcl
 
 # The routability loop of global placement stalls on the bank pin channels
 # (overflow held at 0.55 over six rounds). Congestion is taken up at routing.

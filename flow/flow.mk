@@ -11,6 +11,10 @@ DWF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(DWF_ROOT)/build/flow
 NUM_CORES ?= 4
+
+# The tile's detailed route was killed for memory at 8 threads (38.6 GB in
+# its first pass on a 47 GB machine), so routing runs on fewer threads
+ROUTE_CORES ?= 6
 PYTHON    ?= python3
 
 # Yosys abc hangs with a long TMPDIR
@@ -153,7 +157,7 @@ $(call stamp,dwf_tile,grt,$(TILE_GRT_KEY)): $(call stamp,dwf_tile,cts,$(TILE_CTS
 
 tile-route: $(call stamp,dwf_tile,route,$(TILE_ROUTE_KEY))
 $(call stamp,dwf_tile,route,$(TILE_ROUTE_KEY)): $(call stamp,dwf_tile,grt,$(TILE_GRT_KEY))
-	$(call stage,dwf_tile,route,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' \
+	$(call stage,dwf_tile,route,$(call orfs,dwf_tile) DONT_USE_CELLS='$(DONT_USE_PNR)' NUM_CORES=$(ROUTE_CORES) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 tile-finish: $(call stamp,dwf_tile,finish,$(TILE_FINISH_KEY))

@@ -120,21 +120,32 @@ module network (
   // Direction commands
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      cmd_valid <= 8'd0;
-    else
-      cmd_valid <= {8{cmd_valid_in}};
-  end
+  // One command register for each tile, placed near it. The copies have
+  // equal inputs, and synthesis keeps them apart (the flow marks the *_dist
+  // registers keep).
+  for (genvar tile = 0; tile < 8; tile++) begin : g_command
+    logic       valid_dist;
+    logic [2:0] direction_dist;
+    logic [3:0] slice_dist;
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid_in) begin
-      for (int tile = 0; tile < 8; tile++) begin
-        cmd_direction[tile] <= cmd_direction_in;
-        cmd_slice[tile]     <= cmd_slice_in;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        valid_dist <= 1'b0;
+      else
+        valid_dist <= cmd_valid_in;
+    end
+
+    always_ff @(posedge clk) begin
+      if (cmd_valid_in) begin
+        direction_dist      <= cmd_direction_in;
+        slice_dist          <= cmd_slice_in;
         cmd_link_slot[tile] <= cmd_link_slot_in[tile];
       end
     end
+
+    assign cmd_valid[tile]     = valid_dist;
+    assign cmd_direction[tile] = direction_dist;
+    assign cmd_slice[tile]     = slice_dist;
   end
 
   // ==========================================================================

@@ -5,8 +5,9 @@
 # Global placement leaves a register that sits between one far register and
 # one pin anywhere on the line between them, and put the seq_done output
 # register in the centre band (run 007). It is moved here, after global
-# placement and ahead of repair and legalisation, to the row beside its pin,
-# so that the long wire is on its input, which has the whole period.
+# placement and ahead of repair and legalisation, to the row beside its pin
+# with the inverters and buffers between it and the pin, so that the long
+# wire is on its input, which has the whole period.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,15 +23,41 @@ foreach {pattern port} {{seq_done$*} seq_done} {
   set x [expr {max([$core xMin], min([$core xMax] - $inset, [$pin xMin]))}]
   set y [expr {max([$core yMin], min([$core yMax] - $inset, [$pin yMin]))}]
 
-  set moved 0
+  set registers {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
-      $inst setLocation $x $y
-      incr moved
+      lappend registers $inst
     }
   }
-  if {$moved != 1} {
-    utl::error FLW 952 "port_registers: $moved registers match $pattern, not one"
+  if {[llength $registers] != 1} {
+    utl::error FLW 952 "port_registers: [llength $registers] registers match $pattern, not one"
   }
-  utl::info FLW 953 "port_registers: $pattern moved beside $port"
+
+  # The register, then each single inverter or buffer on the way to the pin
+  set inst [lindex $registers 0]
+  set moved {}
+  for {set depth 0} {$depth < 8} {incr depth} {
+    $inst setLocation $x $y
+    lappend moved [$inst getName]
+    set net ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[lindex $loads 0] getMaster] getName]]} {
+      break
+    }
+    set inst [lindex $loads 0]
+  }
+  utl::info FLW 953 "port_registers: [join $moved {, }] moved beside $port"
 }

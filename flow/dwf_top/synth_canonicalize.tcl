@@ -6,7 +6,8 @@
 # only its Liberty and LEF describe. The tile's size is fixed by its own run.
 setparam -unset MULTIPLIERS t:dwf_tile
 
-# The reset distribution registers (*_dist) have equal inputs by design, one
-# pair for each tile; keep them so that synthesis does not merge the copies
-# into one register that would drive every tile across the die.
-setattr -set keep 1 w:*_dist %ci1 t:\$dff %i
+# The distribution registers (*_dist: the reset pairs and the network's
+# command registers) have equal inputs by design, one copy for each tile;
+# keep them so that synthesis does not merge the copies into one register
+# that would drive every tile across the die.
+setattr -set keep 1 w:*_dist %ci1 t:\$*dff* %i

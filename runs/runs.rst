@@ -26,6 +26,8 @@ No. Run                                Stage     WNS    TNS        Hold   Overfl
 007 Tile, stock tree, repaired         clock     +5.1   0          +9.6   -        -     -
 007 Tile, repaired at global route     global rt +5.0   0          +10.0  0        -     -
 007 Top, port registers unplaced       placement -243.1 -2,309     -      -        -     5,930
+008 Tile, detailed route, stopped     route 1st -      -          -      -        55,511 -
+009 Top, port registers moved         placement -43.2  -63        -      -        -     5,975
 === ================================== ========= ====== ========== ====== ======== ===== ===========
 
 The records of these runs are in this folder, one file a run number.

@@ -14,6 +14,36 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {round(2.0 * $dbu)}]
 
+# The cells from a register's output through inverters and buffers to the
+# port, or an empty list
+proc port_chain {inst port depth} {
+  if {$depth > 12} {
+    return {}
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set net [$term getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq [$port getName]} {
+        return [list $inst]
+      }
+    }
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+        continue
+      }
+      set rest [port_chain $cell $port [expr {$depth + 1}]]
+      if {[llength $rest] > 0} {
+        return [concat [list $inst] $rest]
+      }
+    }
+  }
+  return {}
+}
+
 foreach {pattern port} {{seq_done$*} seq_done} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
@@ -33,31 +63,15 @@ foreach {pattern port} {{seq_done$*} seq_done} {
     utl::error FLW 952 "port_registers: [llength $registers] registers match $pattern, not one"
   }
 
-  # The register, then each single inverter or buffer on the way to the pin
-  set inst [lindex $registers 0]
+  # The register, then the inverters and buffers on its way to the pin
+  set chain [port_chain [lindex $registers 0] $bterm 0]
+  if {[llength $chain] == 0} {
+    utl::error FLW 954 "port_registers: no path of buffers from $pattern to $port"
+  }
   set moved {}
-  for {set depth 0} {$depth < 8} {incr depth} {
+  foreach inst $chain {
     $inst setLocation $x $y
     lappend moved [$inst getName]
-    set net ""
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal]} {
-        set net [$term getNet]
-      }
-    }
-    if {$net eq "" || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
-      break
-    }
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        lappend loads [$term getInst]
-      }
-    }
-    if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[lindex $loads 0] getMaster] getName]]} {
-      break
-    }
-    set inst [lindex $loads 0]
   }
   utl::info FLW 953 "port_registers: [join $moved {, }] moved beside $port"
 }

@@ -5,9 +5,14 @@
 # Kept apart from config.mk so that they key only the stages from the clock
 # tree on (flow/flow.mk).
 
-# Clock tree: LVT BUFx12 buffers, clock wires estimated on M5 (layer_rc.tcl);
-# timing is repaired once the port budgets follow the tree (post_cts.tcl)
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Clock tree: SLVT BUFx12 buffers, clock wires estimated on M5
+# (layer_rc.tcl); timing is repaired once the port budgets follow the tree
+# (post_cts.tcl). With LVT buffers and the wide clock gates left whole the
+# latency was 380 to 452 ps at SS (run 007); with SLVT buffers and gates of
+# at most 32 registers, 320 to 380 ps on the same placement (run 010).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(DWF_ROOT)/flow/common/clone_clock_gates.tcl
+export DWF_GATE_SINKS         = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DWF_ROOT)/flow/common/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 5

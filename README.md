@@ -10,19 +10,73 @@ hardened tile (`dwf_tile`) and a top (`dwf_top`) with 25 SRAM macros, the
 8 x 8 network of 128-bit words, the ingress and egress feeders, the
 scheduler and a control ring node on its own 100 MHz clock.
 
+![Placed top](doc/images/dwf_top_place.png)
+
 ![Placed tile](doc/images/dwf_tile_place.png)
 
-**Status: not signed off.** STATUS_TEXT
+**Status: not signed off.** The RTL, the reference model and the
+testbench are complete at full size and pass, with coverage in CI. The
+tile has been taken through its clock tree and global route with timing
+met at the slow corner (+5.0 ps setup, +10 ps hold, no overflow, run 007).
+Its detailed route needs about 40 GB and was stopped after its first pass
+(run 008), so neither level has a routed database, GDS or a full
+`signoff run` yet. The top is placed on the tile's views with a worst
+setup slack of -43.2 ps (run 009). The tile's clock tree misses its
+latency budget (run 007). The open items are listed below, and the misses
+that a check has measured stand in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
 
-TARGETS_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Bench on RTL, both levels | every run BENCH PASS | 12 of 12 pass | `make bench` |
+| Coverage, lines and branches | 90% | 99.7% and 99.3% | `make bench`, runs/coverage.rst |
+| Site-slice cycles x multipliers | 72 or less | 18 x 4 = 72 | workload run of `make bench` |
+| Mutants, all modules | 26 of 30 | 23 of 30 (open) | `make mutants`, runs/mutants.rst |
+| Mutants, control logic | 14 of 20 | 15 of 20 | `make mutants`, runs/mutants.rst |
+| Tile synthesised cells | 72,000 (1.5 x 48,000) | 142,244 (open) | run 007 synthesis |
+| Top synthesised cells | 48,000 (1.5 x 32,000) | 31,718 | run 009 synthesis |
+| Tile utilisation at the floorplan | 58% | 58.07% (130.4 x 260.9 um) | `make tile-check`, run 007 |
+| Tile placed worst setup slack, SS | -47 ps or better | -45.6 ps | run 007 |
+| Top placed worst setup slack, SS | -47 ps or better | -43.2 ps (tile's placed views) | run 009 |
+| Tile setup and hold after the tree and at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold | run 007 |
+| Tile clock latency, SS | 265 ps inside the tile | 380 to 452 ps (open) | run 007 |
+| Tile clock skew, SS | 40 ps inside the tile | 72 ps (open) | run 007 |
+| SLVT share | 32% or less | tile 5.6%, top 6.0% (placed) | runs 007 and 009 |
+| Top channels | 12 um or less | 10.1 um between tiles, 4.0 um tile to SRAM block (placed, older RTL) | runs/checks.rst |
+| Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
+
+Not measured yet, because no level is routed: detailed routing, DRC, LVS,
+antennas, the static drop, power, extracted timing in every mode and
+corner, the block-wide clock latency and skew, the 64 bank-to-tile slacks,
+and the scan shift through the final netlists. The scripts for the last
+three are in place (`make checks`, `make scan-sim`) and ran on placed
+databases only (runs/checks.rst, runs/simulations.rst).
 
 ## Open items
 
-OPEN_ITEMS
+* The tile is about twice the size that the locked cell ceiling allows
+  (`signoff/pending`, `dwf_tile:size`). Exact accumulation over the whole
+  exponent range needs 10,740 flip-flops a tile.
+* The tile's detailed route ran for 37 minutes in its first pass at 39.6 GB
+  and left 55,511 violations on M2 at the cells' pins (run 008). It must run
+  alone on the machine, and a lower pin density on M2 is to be judged at
+  global route first.
+* The tile's clock tree gives 380 to 452 ps of latency at the slow corner,
+  against 265 ps allowed inside the tile. Cloning the wide clock gates and
+  SLVT tree buffers shortened it to 320 to 380 ps in an experiment on a
+  copy of the placed tile (run 010); neither is in the flow yet.
+* The top's designed clock trunk is not built: the stock tree builder is
+  set up for the top (SRAM clock pins hung on the register tree after it),
+  and it has only been tried on the tile's clock-tree views (run 010).
+* Mutants over all modules: 23 of 30 caught. None of the seven survivors can
+  change a port (runs/mutants.rst).
+* Not yet run: routing and GDS at both levels, the tile's hand-off views
+  from its finished layout, the full `signoff run` at either level, the
+  project's flat timing, scan shift and layout scripts on final databases,
+  and `make signoff`. RTL freeze is not declared.
 
 ## Layout of the repository
 

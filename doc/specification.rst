@@ -458,11 +458,11 @@ domain and one for the ring domain.
 The tile is a 1:2 rectangle at 58% utilisation of the scan-inserted netlist
 and taps. It routes on M1 to M5 and its supply pins are on M5. The eight
 copies are mirrored (R0, MX, MY, R180) so that the same edges face the same
-ways. With 19,196 um2 of cells at four multipliers the tile's die is
-130.6 x 261.3 um, twice the plan's first estimate in each direction. The
-floorplan script derives the top's square die from the tile outline, the
-macro blocks of about 50 um and the band, and gave 650.3 um on a side for
-the first tile placement.
+ways. With about 19,000 um2 of cells at four multipliers the tile's outline is
+130.4 x 260.9 um (runs 007 and 009), twice the plan's first estimate in
+each direction. The floorplan script derives the top's square die from the
+tile outline, the macro blocks of about 50 um and the band, which gives
+653.2 um on a side.
 
 The top is square and follows the data flow from west to east and from the
 centre out. Four tiles stand in a north row and four in a south row, with

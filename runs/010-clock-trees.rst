@@ -32,6 +32,23 @@ tile, because the free registers' tree is itself six to seven levels deep.
 Whether the sign-off equivalence check accepts the cloned gates has not
 been run.
 
+The tile's clock-tree stage was then run again with both. After repair
+every flip-flop's clock arrives between 320 and 380 ps at SS (828 below
+340 ps, 7,012 at 360 ps or more), setup slack is +5.1 ps and hold slack
++9.9 ps, with 3,615 hold buffers:
+
+::
+
+    [INFO FLW-0932] clone_clock_gates: 492 clones added
+    [INFO RSZ-0032] Inserted 3615 hold buffers.
+    worst slack max 5.05
+    worst slack min 9.93
+
+Global route with its repair then gave +5.0 ps of setup and +10.0 ps of
+hold slack, with 235 more hold buffers, no overflow (36.6% of the
+resources on M2 to M5) and no antenna violation. This is the database that
+the tile's detailed route is to start from.
+
 Top
 ===
 
@@ -45,6 +62,12 @@ no top registers near them, and were hung on leaves 83 to 264 um away:
 ::
 
     [INFO FLW-0924] post_cts: g_tile\[2\].u_scratch.u_macro/clk on clknet_leaf_99_core_clk_regs, 263.994 um from its driver
+
+Note that a picture of the placed top was made while these views were
+being written, and its make rebuilt the placed views into the same folder
+at the same time, so the views that this tree read may mix the two
+sources. The trial is an indication only, and the views were marked
+out of date.
 
 Repair then stopped with setup at -798.8 ps (tile 2's scratch read data)
 and hold at -847.6 ps (tile 7's scratch write data), after 11,459 hold

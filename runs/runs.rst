@@ -28,6 +28,8 @@ No. Run                                Stage     WNS    TNS        Hold   Overfl
 007 Top, port registers unplaced       placement -243.1 -2,309     -      -        -      5,930
 008 Tile, detailed route, stopped      route 1st -      -          -      -        55,511 -
 009 Top, port registers moved          placement -43.2  -63        -      -        -      5,975
+010 Tile, SLVT tree, cloned gates      clock     +5.1   0          +9.9   -        -      -
+010 Tile, same, at global route        global rt +5.0   0          +10.0  0        -      -
 010 Top, stock tree, tile CTS views    clock     -798.8 -537,834   -847.6 -        -      -
 === ================================== ========= ====== ========== ====== ======== ====== ===========
 

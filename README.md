@@ -17,12 +17,12 @@ scheduler and a control ring node on its own 100 MHz clock.
 **Status: not signed off.** The RTL, the reference model and the
 testbench are complete at full size and pass, with coverage in CI. The
 tile has been taken through its clock tree and global route with timing
-met at the slow corner (+5.0 ps setup, +10 ps hold, no overflow, run 007).
+met at the slow corner (+5.0 ps setup, +10 ps hold, no overflow, run 010).
 Its detailed route needs about 40 GB and was stopped after its first pass
 (run 008), so neither level has a routed database, GDS or a full
 `signoff run` yet. The top is placed on the tile's views with a worst
 setup slack of -43.2 ps (run 009). The tile's clock tree misses its
-latency budget (run 007). The open items are listed below, and the misses
+latency budget (run 010). The open items are listed below, and the misses
 that a check has measured stand in `signoff/pending`.
 
 ## Targets and results
@@ -41,11 +41,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile utilisation at the floorplan | 58% | 58.07% (130.4 x 260.9 um) | `make tile-check`, run 007 |
 | Tile placed worst setup slack, SS | -47 ps or better | -45.6 ps | run 007 |
 | Top placed worst setup slack, SS | -47 ps or better | -43.2 ps (tile's placed views) | run 009 |
-| Tile setup and hold after the tree and at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold | run 007 |
-| Tile clock latency, SS | 265 ps inside the tile | 380 to 452 ps (open) | run 007 |
-| Tile clock skew, SS | 40 ps inside the tile | 72 ps (open) | run 007 |
-| SLVT share | 32% or less | tile 5.6%, top 6.0% (placed) | runs 007 and 009 |
-| Top channels | 12 um or less | 10.1 um between tiles, 4.0 um tile to SRAM block (placed, older RTL) | runs/checks.rst |
+| Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow | run 010 |
+| Tile setup and hold after the tree, SS and FF | 0 or better | +5.1 ps setup, +9.9 ps hold | run 010 |
+| Tile clock latency, SS | 265 ps inside the tile | 320 to 380 ps (open) | run 010 |
+| Tile clock skew, SS | 40 ps inside the tile | 60 ps (open) | run 010 |
+| SLVT share, by cell count | 32% or less | tile 7.9% at global route, top 6.0% placed | `scripts/vt_share.py` on the databases of runs 010 and 009 |
+| Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | `scripts/layout_figures.py` on the placed top of run 009 |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 
 Not measured yet, because no level is routed: detailed routing, DRC, LVS,
@@ -64,10 +65,11 @@ databases only (runs/checks.rst, runs/simulations.rst).
   and left 55,511 violations on M2 at the cells' pins (run 008). It must run
   alone on the machine, and a lower pin density on M2 is to be judged at
   global route first.
-* The tile's clock tree gives 380 to 452 ps of latency at the slow corner,
-  against 265 ps allowed inside the tile. Cloning the wide clock gates and
-  SLVT tree buffers shortened it to 320 to 380 ps in an experiment on a
-  copy of the placed tile (run 010); neither is in the flow yet.
+* The tile's clock tree gives 320 to 380 ps of latency at the slow corner,
+  against 265 ps allowed inside the tile, with SLVT tree buffers and the
+  wide clock gates cloned into local groups (run 010; 380 to 452 ps before,
+  run 007). Whether sign-off's equivalence check accepts the cloned gates
+  has not been run.
 * The top's designed clock trunk is not built: the stock tree builder is
   set up for the top (SRAM clock pins hung on the register tree after it),
   and it has only been tried on the tile's clock-tree views (run 010).

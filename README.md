@@ -44,7 +44,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow | run 010 |
 | Tile setup and hold after the tree, SS and FF | 0 or better | +5.1 ps setup, +9.9 ps hold | run 010 |
 | Tile clock latency, SS | 265 ps inside the tile | 320 to 380 ps (open) | run 010 |
-| Tile clock skew, SS | 40 ps inside the tile | 60 ps (open) | run 010 |
+| Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
 | SLVT share, by cell count | 32% or less | tile 7.9% at global route, top 6.0% placed | `scripts/vt_share.py` on the databases of runs 010 and 009 |
 | Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | `scripts/layout_figures.py` on the placed top of run 009 |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
@@ -70,9 +70,12 @@ databases only (runs/checks.rst, runs/simulations.rst).
   wide clock gates cloned into local groups (run 010; 380 to 452 ps before,
   run 007). Whether sign-off's equivalence check accepts the cloned gates
   has not been run.
-* The top's designed clock trunk is not built: the stock tree builder is
-  set up for the top (SRAM clock pins hung on the register tree after it),
-  and it has only been tried on the tile's clock-tree views (run 010).
+* The top's designed clock trunk is not built. The stock tree builder, set
+  up to hang the SRAM clock pins on the register tree after the tree is
+  built, was tried on the tile's clock-tree views (run 010): the 16 corner
+  SRAMs ended on leaves up to 264 um away and repair stopped at -799 ps
+  setup and -848 ps hold. The corner SRAMs need a clock that arrives with
+  the tile's registers.
 * Mutants over all modules: 23 of 30 caught. None of the seven survivors can
   change a port (runs/mutants.rst).
 * Not yet run: routing and GDS at both levels, the tile's hand-off views

@@ -46,7 +46,7 @@ The findings are listed below in the order they were found.
      - A core reset in mid-packet loses the framing, so a payload beat is taken as a header.
      - serious
      - ``ingress_first`` marks headers, and     ` after a core reset the ingress discards until a start of pass header.
-     - `test=core_reset`` (reset in mid-packet, access in the first cycle after it)
+     - ``test=core_reset`` (reset in mid-packet, access in the first cycle after it)
    * - 5
      - At N = 8 a 48-beat stack written to one bank competes with that bank's reads and misses the scaled rate.
      - serious
@@ -66,12 +66,12 @@ The findings are listed below in the order they were found.
      - Two columns of 256 x 64 macros bury the outer pair's pins with no room for hold buffers.
      - moderate
      - The pairs face each other across a 12 um channel that holds hold buffers and the link-port multiplexers.
-     - Floorplan check (macro orientation, pin sides) and global routing of the top
+     - Floorplan check (macro orientation, pin sides) and global routing of the top; the top has not reached global routing yet (run 010)
    * - 9
      - 215 ps of clock latency inside a tile is below what this kit gives for a tree of its size.
      - moderate
      - 330 ps from the pin to a tile's clock pin and 265 ps inside the tile.
-     - Per-tile latency and skew report and flat timing across both levels
+     - Per-tile latency and skew report and flat timing across both levels, not yet run on a routed design. The tile's tree alone gives 320 to 380 ps at SS (run 010), which misses 265 ps
    * - 10
      - A sweep exponent chosen from exponents alone must allow a carry at every step (slice 15 keeps about 1 bit) or clips at slice 1, for a coefficient of -0.6 and inputs at 0.9 of full scale.
      - serious

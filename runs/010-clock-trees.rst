@@ -77,6 +77,16 @@ buffers:
 
     [ERROR RSZ-0060] Max buffer count reached.
 
+A second trial used the tile's views from its new tree (insertion delay
+320 ps at SS and 218 ps at FF), written into a separate folder one corner
+at a time, and put a copy of the nearest leaf buffer beside each corner
+SRAM block, driven from that leaf buffer's own input, in place of the long
+wire at the leaf's end. Repair stopped the same way, at -658.2 ps of setup
+(tile 6's scratch read data) and -726.0 ps of hold (tile 7's scratch write
+data), with 7,332 hold endpoints found. The copies' inputs come from the
+same far branch, so the long wire only moved one level up. The script of
+this trial was not kept in the flow.
+
 Next
 ====
 

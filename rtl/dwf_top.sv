@@ -266,7 +266,6 @@ module dwf_top (
   egress u_egress (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
     .result_data  (result_data),
     .result_valid (result_valid),
     .result_ready (result_ready),

@@ -5,7 +5,6 @@
 module egress (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic [7:0][63:0] result_data,
   input  logic [7:0]       result_valid,
@@ -101,40 +100,38 @@ module egress (
     end
   end
 
-  logic out_clk;
+  // The output register and the store entries are clocked with the other
+  // registers and load through their enables: a clock gate's clock pin
+  // comes earlier than the registers' clock, and these enables, which
+  // follow a tile's result_valid, missed it at the clock-tree stage.
+  logic out_enable;
 
-  clock_gate u_out_gate (
-    .clk_in      (clk),
-    .enable      (store_pop || (bypass && push)),
-    .test_enable (scan_en),
-    .clk_out     (out_clk)
-  );
+  assign out_enable = store_pop || (bypass && push);
 
-  always_ff @(posedge out_clk) begin
-    if (store_count != 2'd0) begin
-      out_data  <= store_data[read_pointer];
-      out_first <= store_first[read_pointer];
-    end else begin
-      out_data  <= push_data;
-      out_first <= push_first;
+  always_ff @(posedge clk) begin
+    if (out_enable) begin
+      if (store_count != 2'd0) begin
+        out_data  <= store_data[read_pointer];
+        out_first <= store_first[read_pointer];
+      end else begin
+        out_data  <= push_data;
+        out_first <= push_first;
+      end
     end
   end
 
   for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_store
-    logic        store_clk;
+    logic        store_enable;
     logic [63:0] data;
     logic        first;
 
-    clock_gate u_gate (
-      .clk_in      (clk),
-      .enable      (store_push && (write_pointer == 2'(index))),
-      .test_enable (scan_en),
-      .clk_out     (store_clk)
-    );
+    assign store_enable = store_push && (write_pointer == 2'(index));
 
-    always_ff @(posedge store_clk) begin
-      data  <= push_data;
-      first <= push_first;
+    always_ff @(posedge clk) begin
+      if (store_enable) begin
+        data  <= push_data;
+        first <= push_first;
+      end
     end
 
     assign store_data[index]  = data;

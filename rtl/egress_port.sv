@@ -3,8 +3,11 @@
 // ============================================================================
 //
 // The port's egress_ready reaches only this unit: the output register's
-// valid, the skid entry's valid, one clock gate enable and the register
-// that counts a word taken. The collection side sees a registered ready
+// valid, the skid entry's valid, the output register's load enable and the
+// register that counts a word taken. The output register is clocked with
+// the other registers and loads through its enable: a clock gate's clock
+// pin comes earlier than the registers' clock, and the enable from the
+// port, which arrives late in the cycle, missed it at the clock-tree stage. The collection side sees a registered ready
 // (skid entry empty). A group is done when its last word is taken at the
 // port, counted a cycle later.
 
@@ -56,23 +59,20 @@ module egress_port (
     end
   end
 
-  logic out_clk;
   logic skid_clk;
+  logic out_enable;
 
-  clock_gate u_out_gate (
-    .clk_in      (clk),
-    .enable      (out_load && (skid_valid || in_valid)),
-    .test_enable (scan_en),
-    .clk_out     (out_clk)
-  );
+  assign out_enable = out_load && (skid_valid || in_valid);
 
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      egress_data  <= skid_data;
-      egress_first <= skid_first;
-    end else begin
-      egress_data  <= in_data;
-      egress_first <= in_first;
+  always_ff @(posedge clk) begin
+    if (out_enable) begin
+      if (skid_valid) begin
+        egress_data  <= skid_data;
+        egress_first <= skid_first;
+      end else begin
+        egress_data  <= in_data;
+        egress_first <= in_first;
+      end
     end
   end
 

@@ -531,7 +531,8 @@ Case             Content
 traffic          Random stacks and link sets, two groups with random permutations
 workload         2 x 2 x 2 cross-section streamed along t, eight groups, full reuse
 exponents        Exponent spreads of 0 to 255, rounding ties, flush, saturation,
-                 cancellation and the corner correction
+                 cancellation, the corner correction and sums with a lone
+                 sign boundary
 reuse            Descriptors ahead of their data, use counts of 2 and 3, multicast
 errors           Dropped and cut-short packets around one valid group
 sweep_precision  Coefficient -0.6 with slice values at 0.9 of full scale

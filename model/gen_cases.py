@@ -370,23 +370,72 @@ def exponent_groups(rng):
     return stacks, links, [spreads, cancel, corner_group]
 
 
+# Slice 15 of the edge groups: exponent and mantissas of the neighbour that
+# +t and -t both read through links of -1/2, so the slice value is its exact
+# negation. Every other slice is zero. Form A makes the corner sum of
+# component 23 exactly -2^136, whose only sign boundary is at bit 136. Form
+# B leaves the lower half empty at exponent 200, so backward slice 15 rounds
+# twelve zeros at a high exponent and any residue shows in slice 14. In both
+# forms the term -q2 Y15 of component 0 (q2 = 2 and 1024) is exactly -2^11
+# units of the product, a lone sign boundary in the upper lane's rounding of
+# backward slice 2.
+EDGE_FORMS = {
+    'A': (97, {0: -512, 23: 8192}),
+    'B': (200, {0: -1024, 5: 16383, 9: -9000}),
+}
+
+
+def edge_spinor(form):
+    exponent, values = EDGE_FORMS[form]
+    mantissas = [0] * COMPONENTS
+    for k, mantissa in values.items():
+        mantissas[k] = mantissa
+    return Spinor(mantissas, exponent)
+
+
+def edge_groups(slots):
+    matrices = [ZERO_MATRIX] * DIRECTIONS
+    matrices[6] = diagonal_matrix(NEGATIVE_ONE // 2)
+    matrices[7] = diagonal_matrix(NEGATIVE_ONE // 2)
+    links = [(3, [link_set(matrices)] * TILES)]
+
+    # Every tile sees form A in one group and form B in the other
+    stacks = []
+    groups = []
+    for index, slot in enumerate(slots):
+        stack = [[zero_spinor() for _ in range(SLICES)] for _ in range(BANKS)]
+        for bank in range(BANKS):
+            stack[bank][SLICES - 1] = edge_spinor('AB'[(bank + index) % 2])
+        stacks.append((slot, stack))
+        groups.append({'link_slots': [3] * TILES, 'tile_banks': identity_banks(),
+                       'bank_slots': uniform(slot)})
+    return stacks, links, groups
+
+
 def exponents():
     rng = random.Random(SEEDS['exponents'])
     stacks, links, groups = exponent_groups(rng)
 
+    # The edge groups refill slots 0 and 1 once the first group releases them
+    edge_stacks, edge_links, edges = edge_groups(range(2))
+
     beats = start_packet()
-    for slot, data in stacks:
-        beats += stack_packet(slot, stack_uses(groups, slot), data)
-    for slot, data in links:
-        beats += link_packet(slot, link_uses(groups, slot), data)
-    for group in groups:
-        beats += descriptor(group)
+    for batch_stacks, batch_links, batch_groups in ((stacks, links, groups),
+                                                    (edge_stacks, edge_links, edges)):
+        for slot, data in batch_stacks:
+            beats += stack_packet(slot, stack_uses(batch_groups, slot), data)
+        for slot, data in batch_links:
+            beats += link_packet(slot, link_uses(batch_groups, slot), data)
+        for group in batch_groups:
+            beats += descriptor(group)
     beats += end_packet()
 
     # Corner products need p0, p1 and p2 far larger than the Mobius values
     coefficients = mobius_coefficients(*MOBIUS)
     for s, value in ((0, 1), (1, 0.75), (2, -1)):
         coefficients[4 * s + 1] = quantize_coefficient(value)
+    if coefficients[4 * 2 + 2] != 2:
+        raise AssertionError('exponents: the edge groups need q2 = 2')
     write_case('exponents', beats, coefficients)
 
 

@@ -14,13 +14,17 @@ draws 30 mutants over all modules and 20 in control logic from the RTL with
 the egress port unit, the ``seq_done`` output register and the reset
 distribution registers of each tile. The sign-off command did not try its
 proof on the survivors, because the design is too large. The results with
-the twelve runs of the testbench are given below.
+the twelve runs of the testbench are given below. They are those of the
+RTL in which the egress registers load through enables (commit 5eb1945).
+Its draw differs from the one on the RTL before in a few caught mutants
+(93 is now in the egress); its survivors are the same faults as before,
+numbered one higher from 21 on.
 
 ============== ====== ====== ====== ===============================
 Draw           Drawn  Caught Needed Survivors
 ============== ====== ====== ====== ===============================
-All modules    30     23     26     5, 7, 13, 15, 16, 21, 25
-Control logic  20     15     14     92, 93, 99, 101, 105
+All modules    30     23     26     5, 7, 13, 15, 16, 22, 25
+Control logic  20     15     14     92, 94, 100, 102, 106
 ============== ====== ====== ====== ===============================
 
 The control draw passes. The draw over all modules cannot pass with this
@@ -58,7 +62,7 @@ No. Mutant                                       Reason no port shows it
     at 0 as the select of the alignment distance 0 for a zero product. The product itself is set
                                                  to zero by its own register, and a zero shifted
                                                  by any distance stays zero with no sticky bit.
-21  Hop multiplier of tile 4: slice tag bit 3    The tag passes through the pairing buffer to
+22  Hop multiplier of tile 4: slice tag bit 3    The tag passes through the pairing buffer to
     stuck at 0                                   its slice output, which nothing reads. The
                                                  repacking takes the slice from the command.
 25  Lower accumulator ring of tile 5: clock gate Without a step every plain ring position loads
@@ -86,24 +90,24 @@ No. Mutant                                       Reason no port shows it
 92  Tile 6: reset of ``site_start`` lost         The tile's reset comes through two distribution
                                                  registers after the network's, so the command
                                                  input is already low and the register computes
-                                                 0. Tile 6 is also covered by tile 7, as for 99.
-93  Sweep lane 0 of tile 0: load enable of       The normaliser reads ``align_big`` only in
+                                                 0. Tile 6 is also covered by tile 7, as for 100.
+94  Sweep lane 0 of tile 0: load enable of       The normaliser reads ``align_big`` only in
     ``align_big`` stuck at 1                     cycles with ``align_valid`` high, which follow
                                                  the same loads as before. Loads in idle cycles
                                                  are never used.
-99  Tile 6: ``site_start`` never set (direction  ``site_start`` only marks a stack busy for
+100 Tile 6: ``site_start`` never set (direction  ``site_start`` only marks a stack busy for
     0 compare stuck at 0)                        ``stack_free``, which the scheduler ANDs over
                                                  the tiles. All tiles take the same commands,
                                                  and tile 7 drains every stack after tile 6
                                                  because the egress takes the tiles in turn, so
                                                  tile 7 is busy whenever tile 6 would be.
-101 Spinor bank 5 write buffer: the tail entry   The tail entry of bank b fills only when two
+102 Spinor bank 5 write buffer: the tail entry   The tail entry of bank b fills only when two
     clears in every cycle                        writes to it come within 3 cycles. Writes to
                                                  bank b are at least b + 3 cycles apart (a cut
                                                  packet repeats its header and beats 0 to b), 8
                                                  for bank 5, and a bank read holds the port for
                                                  3 cycles. Only bank 0 can fill its tail.
-105 Repacking of tile 4: write enable of entry   The enable belongs to the upper ring's input,
+106 Repacking of tile 4: write enable of entry   The enable belongs to the upper ring's input,
     22 from the upper ring's input stuck at 0    whose index is at most 11 (see 15).
 === ============================================ ===============================================
 
@@ -114,3 +118,76 @@ On the RTL before the egress port unit the draw caught 23 of 30 and 16 of
 20. One survivor of the first draw, a STATUS read that cleared status bits,
 was caught once the ``errors`` run read STATUS with every data bit set and
 checked that nothing cleared.
+
+5. Tile draw
+============
+
+``signoff run signoff/dwf_tile.toml --only mutants`` draws its mutants from
+the tile's RTL. The testbench builds all eight tiles of the top from the
+mutated tile, so a fault in any tile fails a run. The results with the
+twelve runs of the testbench are given below.
+
+============== ====== ====== ====== ===============================
+Draw           Drawn  Caught Needed Survivors
+============== ====== ====== ====== ===============================
+All modules    30     29     26     22
+Control logic  20     19     14     93
+============== ====== ====== ====== ===============================
+
+Both draws pass. Before groups 4 and 5 were added to the ``exponents``
+case, the draw over all modules caught 25 of 30, with survivors 6, 21, 22,
+26 and 31.
+
+Groups 4 and 5 give every tile a stack that is zero in slices 0 to 14.
+Slice 15 takes one of two forms, and each tile meets both. In form A it
+holds 1024 in component 0 and -16384 in component 23 at exponent 96. In
+form B it holds three components of the upper half at exponent 200, with
+1024 in component 0, and the lower half is empty. The faults that these
+groups show are listed below.
+
+=== ============================================ ===============================================
+No. Mutant                                       Stimulus that shows it
+=== ============================================ ===============================================
+6   Sweep lane 1: the sticky bit of the          Form B. Backward slice 15 rounds twelve zero
+    alignment forced to 1 (bit 22 of the bits    lower components at exponent 200, and the fault
+    shifted out stuck at 1)                      turns each into 2^129. The recursion carries
+                                                 them into slice 14, whose result is zero.
+21  Corner normaliser: the boundary between      Form A. The corner sum of component 23 is
+    bits 135 and 136 of the sum stuck at 0       exactly -2^136, whose only sign boundary is
+                                                 there, so the fault rounds it to zero.
+26  Normaliser of sweep lane 0: the boundary     Both forms. In backward slice 2 the term
+    between bits 55 and 56 of the sum inverted   -q2 Y15 of component 0 (q2 = 2 and 1024) is
+                                                 exactly -2^11, which puts the only sign
+                                                 boundary of the sum there, so the fault rounds
+                                                 it to zero.
+=== ============================================ ===============================================
+
+Mutant 31 inverts the output of the flip-flop that holds bit 1 of
+``extra`` in entry 23 of bank 1 of the sweep's repacking. The entry holds
+through its own output, so the stored bit toggles in every cycle after a
+write, and a read is wrong only an even number of cycles after it. The
+conversion normally reads entry 23 nine cycles after the write. The
+``exponents`` run catches the fault once with the sign-off's seed, in slice
+10 of tile 7 in the second group, where the read comes 12 cycles after the
+write and component 23 is close to the largest component. The catch rests
+on that timing and not on the data. With ``+verilator+seed+7`` the run
+misses it, so a change to the timing of the bench can lose it.
+
+The survivors and the reasons that no port shows them are listed below.
+
+=== ============================================ ===============================================
+No. Mutant                                       Reason no port shows it
+=== ============================================ ===============================================
+22  Hop repacking: the case item of word 0 of    Words 2 to 5 of every hop result X_s take
+    the exponent nibble matches in every word    exponent bits 3:0 in bits 63:60 instead of
+                                                 zero. The sweep reads only bits 59:0 of these
+                                                 words and takes the exponent from words 0 and
+                                                 1, and it rewrites all six words with Y_s and
+                                                 then W_s before the drain reads them. The bits
+                                                 reach only the scratch macro inside the top.
+93  Hop input: ``job_direction`` loads in every  At the job start in phase 8 the register holds
+    cycle except phase 7 (control draw)          the direction of phase 6. The direction changes
+                                                 only with a command, and commands are at least
+                                                 18 cycles apart, so the value is the same. The
+                                                 register is read only at the job start.
+=== ============================================ ===============================================

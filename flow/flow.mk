@@ -15,6 +15,10 @@ NUM_CORES ?= 4
 # The tile's detailed route was killed for memory at 8 threads (38.6 GB in
 # its first pass on a 47 GB machine), so routing runs on fewer threads
 ROUTE_CORES ?= 6
+# The top's detailed route needs far less memory and runs on 8 threads
+TOP_ROUTE_CORES ?= 8
+# The ECO's incremental route, at a fixed count so that it repeats exactly
+ECO_CORES ?= 4
 PYTHON    ?= python3
 
 # Yosys abc hangs with a long TMPDIR
@@ -71,6 +75,10 @@ TOP_CONFIG  := $(DWF_ROOT)/flow/dwf_top/config.mk
 # by config.mk but keys only these stages)
 CTS_SCRIPTS := $(DWF_ROOT)/flow/common/post_cts.tcl
 TILE_LATE   := $(DWF_ROOT)/flow/dwf_tile/late.mk
+# The top's ECO on its routed database (nets over the slew limit). The
+# tile has none: its incremental detailed route needs the memory of a full
+# one (over 43 GB, run 012) and is left to the tile's next route.
+ECO_SCRIPTS := $(DWF_ROOT)/flow/common/eco_slew.tcl
 TOP_LATE    := $(DWF_ROOT)/flow/dwf_top/late.mk
 
 # The tile's views for the top come from its placement (early runs, CI) or
@@ -107,9 +115,14 @@ TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/port_
 TOP_CTS_KEY        := $(call key,$(CTS_SCRIPTS) $(DWF_ROOT)/flow/common/pre_cts.tcl $(DWF_ROOT)/flow/common/clone_clock_gates.tcl $(addprefix $(DWF_ROOT)/flow/dwf_top/,clock_trunk.tcl clock_balance.tcl post_cts.tcl) $(TOP_LATE),$(TOP_PLACE_KEY) $(TILE_ABSTRACT_KEY))
 TOP_GRT_KEY        := $(call key,$(TOP_LATE) $(DWF_ROOT)/flow/common/pre_grt.tcl,$(TOP_CTS_KEY) grt)
 TOP_ROUTE_KEY      := $(call key,$(TOP_LATE),$(TOP_GRT_KEY) route)
-TOP_FINISH_KEY     := $(call key,$(TOP_LATE),$(TOP_ROUTE_KEY) finish)
+TOP_ECO_KEY        := $(call key,$(TOP_LATE) $(ECO_SCRIPTS),$(TOP_ROUTE_KEY) eco)
+TOP_FINISH_KEY     := $(call key,$(TOP_LATE),$(TOP_ECO_KEY) finish)
 
 stamp = $(BUILD)/$(1)/stamps/$(2)-$(3)
+
+# The ECO reads the routed and filled 5_3_fillcell.odb and writes 5_route.odb
+eco = $(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE_PNR)' NUM_CORES=$(ECO_CORES) run \
+  RUN_SCRIPT=$(DWF_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=eco
 
 # ----------------------------------------------------------------------------
 # Stage recipe: run, log, then leave the stamp of this key alone
@@ -124,7 +137,7 @@ endef
 
 .PHONY: all tile top tile-synth tile-floorplan tile-place tile-abstract \
         tile-cts tile-grt tile-route tile-finish \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-finish \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish \
         tile-report top-report tile-image top-image tile-final-image top-final-image \
         tile-check top-check print-keys
 
@@ -195,11 +208,15 @@ $(call stamp,dwf_top,grt,$(TOP_GRT_KEY)): $(call stamp,dwf_top,cts,$(TOP_CTS_KEY
 
 top-route: $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY))
 $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY)): $(call stamp,dwf_top,grt,$(TOP_GRT_KEY))
-	$(call stage,dwf_top,route,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' \
+	$(call stage,dwf_top,route,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' NUM_CORES=$(TOP_ROUTE_CORES) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+top-eco: $(call stamp,dwf_top,eco,$(TOP_ECO_KEY))
+$(call stamp,dwf_top,eco,$(TOP_ECO_KEY)): $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY))
+	$(call stage,dwf_top,eco,$(call eco,dwf_top))
+
 top-finish: $(call stamp,dwf_top,finish,$(TOP_FINISH_KEY))
-$(call stamp,dwf_top,finish,$(TOP_FINISH_KEY)): $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY))
+$(call stamp,dwf_top,finish,$(TOP_FINISH_KEY)): $(call stamp,dwf_top,eco,$(TOP_ECO_KEY))
 	$(call stage,dwf_top,finish,$(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' do-finish do-gds)
 
 # ----------------------------------------------------------------------------
@@ -246,4 +263,4 @@ print-keys:
 	@echo "tile synth $(TILE_SYNTH_KEY) floorplan $(TILE_FLOORPLAN_KEY) place $(TILE_PLACE_KEY) cts $(TILE_CTS_KEY)"
 	@echo "tile grt $(TILE_GRT_KEY) route $(TILE_ROUTE_KEY) finish $(TILE_FINISH_KEY) abstract $(TILE_ABSTRACT_KEY)"
 	@echo "top synth $(TOP_SYNTH_KEY) floorplan $(TOP_FLOORPLAN_KEY) place $(TOP_PLACE_KEY) cts $(TOP_CTS_KEY)"
-	@echo "top grt $(TOP_GRT_KEY) route $(TOP_ROUTE_KEY) finish $(TOP_FINISH_KEY)"
+	@echo "top grt $(TOP_GRT_KEY) route $(TOP_ROUTE_KEY) eco $(TOP_ECO_KEY) finish $(TOP_FINISH_KEY)"

@@ -12,6 +12,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DWF_ROOT)/flow/dwf_top/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 5
 
+# The global route's estimate misses the resistance of a wide net's M2 and
+# M3 branches (the tile's extracted slews came out up to 0.37 ns against
+# the 0.32 ns limit, run 012): repair_design keeps 20% of the limit free
+export SLEW_MARGIN            = 20
+
 
 # Designed trunk from the southwest corner to the band's centre, an H-tree
 # to the tiles' clock pins and a register root for the tree builder

@@ -1,0 +1,112 @@
+.. ============================================================================
+.. 012-signoff-first-pass.rst  Tile sign-off, its views, the top to GDS
+.. ============================================================================
+
+=======================================================
+012 Tile sign-off and views, the top on the final views
+=======================================================
+
+Tile: hand-off views from the finished layout
+=============================================
+
+``make -f flow/flow.mk tile-abstract TILE_VIEWS_FROM=6_final NUM_CORES=4``
+wrote the tile's LEF and its slow, fast and typical Liberty views from
+``6_final.odb`` of run 011, one corner a session, each with its own OpenRCX
+extraction and the functional SDC without a driving cell
+(``flow/common/write_abstract.tcl``). The views give this clock insertion
+from the tile's ``core_clk`` pin to its flip-flops:
+
+===================== ========= =========
+Corner                Minimum   Maximum
+===================== ========= =========
+SS                    244.4 ps  320.0 ps
+FF                    168.1 ps  214.3 ps
+===================== ========= =========
+
+Tile: first full sign-off run
+=============================
+
+``signoff run signoff/dwf_tile.toml -j 6`` ran every check on the finished
+tile in 58 minutes. The verdict was SIGNOFF FAIL, with 23 checks passed:
+
+============ ======= ===================================================
+Check        Result  Figure or note
+============ ======= ===================================================
+slack        PASS    30 of 30 items, setup +0.9 ps, hold +6.6 ps
+equiv        PASS    5 of 5, the cloned clock gates included
+rtl          PASS    6 of 6, 134 of 62,196 points by 20,000 random cycles
+gatesim      PASS    24 of 24
+drc          PASS    on 76 of the die's 378 windows
+lvs          PASS    7 of 7 (metal and vias traced to the cells' pins)
+grid, ir     PASS    static drop with ideal supplies on the M5 pins
+power        PASS    54.2 mW
+clocks       PASS    10 of 10
+electrical   FAIL    slew: 38 pins at SS and TT, 63 at FF over 0.32 ns
+mutants      FAIL    25 of 30 caught over all modules (26 needed)
+size         OPEN    142,244 cells against 72,000 (pending row)
+record       ERROR   no row for the tile in ``runs/signoff.csv`` yet
+============ ======= ===================================================
+
+The slew misses are on nine wide nets. The worst, a ``BUFx10`` with 80
+loads in a box of 30 x 13 um, has 75 ps at its output and 350 ps at its
+far loads at SS (0.370 ns at FF): its 16 fF of wire on M2 and M3 carry
+about 230 ps of wire delay, which the global route's estimate did not
+show, so repair at global route left the net alone.
+
+Tile: slew ECO
+==============
+
+``flow/common/eco_slew.tcl`` is the ECO for such nets on a routed
+database: it extracts the layout, finds the pins within 10% of the limit
+and splits each net into groups of at most 16 loads, halved across the
+longer side of their box, with a ``BUFx6f`` at each group's centre, then
+legalises, refills, routes the new and split nets and extracts again. On
+the tile it found the nine nets and placed 42 buffers. Its detailed route,
+which loads and checks the whole tile, was killed for memory twice, at
+22.0 GB and then at 43.5 GB after 15 minutes, 20% through its first pass
+(4 threads, 47 GB machine). A full detailed route of the tile alone peaked
+at 41.4 GB in run 011, so the ECO needs the machine to itself, and it is
+not part of the tile's flow. The tile's slew misses stand in
+``signoff/pending``, and the tile's next route is to keep a slew margin at
+global route, as the top now does (``SLEW_MARGIN = 20`` in
+``flow/dwf_top/late.mk``). The same ECO stage runs at the top
+(``make -f flow/flow.mk top-eco``), where the route is small.
+
+Top: egress registers on enables
+================================
+
+In run 011 the top's worst setup paths after the tree were the enables of
+the egress port's clock gates (-191.2 ps) and of the egress store's
+(-48.7 ps), because a gate's clock pin is clocked earlier than the
+registers from whose mean the port budgets count. The egress output
+register, the three store entries and the port's output register now load
+through their enables on the free clock (commit 5eb1945). The top's bench
+and coverage pass on it, and the mutant draw over all modules again
+catches 23 of 30, with the same survivors as before (``runs/mutants.rst``).
+
+Top: clock tree on the final views
+==================================
+
+The top was synthesised, placed and given its tree again on the new RTL
+and the tile's final views (``make -f flow/flow.mk top-grt
+TILE_VIEWS_FROM=6_final NUM_CORES=4``):
+
+::
+
+    [INFO FLW-0958] clock_balance: gates, round 0, free registers at 684.7 ps, 674 gates' registers from +31.2 to +157.1 ps of them, 0 buffers ahead of gates
+    [INFO FLW-0955] clock_balance: round 0, tiles' flip-flops 807.6 ps (798.4 to 817.4), top registers 759.3 ps (661.0 to 851.9), difference +48.3 ps
+    [INFO FLW-0955] clock_balance: round 1, tiles' flip-flops 807.6 ps (798.4 to 817.4), top registers 806.3 ps (663.7 to 899.0), difference +1.3 ps
+    worst slack max -22.45
+    worst slack min 1.81
+
+The worst setup path after the tree is ``seq_stall`` into the
+scheduler's sample register (-22.5 ps): the port's 515 ps outside, 75 ps
+of clock derate that the reference pin does not share, and 263 ps of wire
+and gates from the south edge. The egress paths are within 2 ps.
+
+A trial in a scratch folder moved the clock pins of late clock gates up
+the tree, to the net ahead of their leaf buffer or higher, by the time the
+arrivals gave. It made the spread worse: the gated registers went from
++31 to +157 ps of the free ones to -16 to +695 ps, because the net higher
+up is driven from far away and the gate's new branch is a long wire. It is
+not in the flow.

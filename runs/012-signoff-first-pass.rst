@@ -53,6 +53,23 @@ far loads at SS (0.370 ns at FF): its 16 fF of wire on M2 and M3 carry
 about 230 ps of wire delay, which the global route's estimate did not
 show, so repair at global route left the net alone.
 
+With two groups added to the ``exponents`` case (commit 0555531,
+``runs/mutants.rst``, section 5), ``signoff run signoff/dwf_tile.toml -j 6
+--record`` ran again in 68 minutes and gave SIGNOFF OPEN: 24 checks
+passed, mutants 29 of 30 over all modules and 19 of 20 in control logic,
+and only ``size`` and the slew items of ``electrical`` failed, both listed
+in ``signoff/pending``. It wrote the tile's row of ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF OPEN dwf_tile (not signed off): 24 passed; open: size, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: synth_cells=1.4224e+05 die_area_um2=34032 core_area_um2=33173 cell_area_um2=20099 wire_length_um=7.783e+05 power_mw=54.167 period_ns=0.943 setup_slack_ns=0.000878 hold_slack_ns=0.00664 timed_endpoints=83528
+
+The scan shift simulation of the final tile netlist (``make
+scan-sim-tile``) flushed both chains, 10,277 and 10,278 flip-flops long,
+with no mismatch, and the four-state simulation of the RTL (``make
+xprop-sim``) passed.
+
 Tile: slew ECO
 ==============
 

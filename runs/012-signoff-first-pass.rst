@@ -127,3 +127,56 @@ arrivals gave. It made the spread worse: the gated registers went from
 +31 to +157 ps of the free ones to -16 to +695 ps, because the net higher
 up is driven from far away and the gate's new branch is a long wire. It is
 not in the flow.
+
+Top: global route, stopped
+==========================
+
+The flow's global-route stage on that tree (``make -f flow/flow.mk
+top-grt``, 4 threads) routed without overflow after 18 extra iterations
+(M2 15.7%, M3 12.3%, M4 14.3%, M5 7.8%, M6 10.8%, M7 1.3% of their
+resources, 1,639 mm), then spent 42 minutes in ``repair_design`` with the
+20% slew margin (1,438 buffers on 951 nets, one detailed placement moving
+a buffer 255 um). Setup repair ended at -284.4 ps with 177 endpoints left.
+Hold repair found 2,377 endpoints; after 75 minutes and 1,570 iterations
+its total was down from -29,649 ps to -1,889 ps, with the worst at
+-61.5 ps on the egress port's skid entry, and it had nearly stopped
+gaining. The stage was stopped there, so the top has no global-route
+database and was not routed in this run.
+
+A global route of the same tree in a scratch folder, timed before any
+repair, shows the causes:
+
+::
+
+    worst slack max -284.4
+    worst slack min -111.5
+    setup violating endpoints: 443
+    hold violating endpoints: 1316
+
+    g_tile[1].u_tile/link_rdata[10] (dwf_tile)              -284.4
+    g_tile[5].u_tile/link_rdata[32] (dwf_tile)              -251.7
+    g_tile[2].u_scratch.u_macro/wd_in[34] (fakeram_256x64)  -222.6
+    g_tile[6].u_tile/link_rdata[15] (dwf_tile)              -219.8
+    g_tile[1].u_scratch.u_macro/wd_in[49] (fakeram_256x64)  -192.1
+
+* The nets between the inner tiles and their link and scratch SRAMs
+  cross an outer tile, where only M6 runs across and no repeater can be
+  placed. The link SRAM of tile 1 drives ``link_rdata[10]`` from x = 17.8
+  um to the tile's pin at x = 191.2 um with no buffer; the global route
+  gives the net 113 fF, and the SRAM's output takes 240 ps and the wire
+  721 ps, against a placement estimate that passed. Tile 2 drives
+  ``scratch_wdata[34]`` 164 um across the outer tile to the first buffer
+  (94 fF, 578 ps at the tile's output). The placement moves repeaters
+  that land over a tile to its edge (``evacuate_blockages.tcl``), so the
+  crossing stays one unbuffered wire. The floorplan needs repeater sites
+  or a channel on these crossings, or the inner tiles' SRAMs nearer to
+  them, before the top can close.
+* Hold: registers behind clock gates are clocked 31 to 157 ps after the
+  free ones, and the global route's clock parasitics widen that, so paths
+  from free registers into gated ones (the skid entry, the scan inputs of
+  the network's registers) need hold buffers by the thousand, which the
+  flow's repair at global route inserts one incremental route at a time.
+
+What stays open from this run, in the order of the next steps: the
+crossings of the outer tiles, the gated registers' skew, and then the
+top's route, ECO, GDS and sign-off run.

@@ -18,19 +18,15 @@ scheduler and a control ring node on its own 100 MHz clock.
 
 **Status: not signed off.** The RTL, the reference model and the
 testbench are complete at full size and pass, with coverage in CI. The
-tile has been taken through its clock tree and global route with timing
-met at the slow corner (+4.8 ps setup, no overflow, run 011), and its
-detailed route, with a larger reserve on M2 and M3 at global route, ended
-with no violation and no antenna violation after 2 h 40 min at 41.4 GB
-(run 011). The finished tile has GDS and, in the flow's own report on its
-extracted parasitics, +0.9 ps of setup and +5.7 ps of hold slack (run 011);
-neither level has had a full `signoff run` yet, and the top is not routed. The top is placed on the
-tile's views with a worst setup slack of -43.2 ps (run 009); its designed
-clock trunk is built and was tried on the tile's clock-tree views, with
--191.2 ps of setup and +8.1 ps of hold after repair (run 011). Clock
-latency misses the specification at both levels. The open items are
-listed below, and the misses that a check has measured stand in
-`signoff/pending`.
+finished tile has had its first full `signoff run` (run 012): SIGNOFF OPEN,
+with 24 checks passed (setup +0.9 ps and hold +6.6 ps in every mode and
+corner, equivalence, DRC, LVS, drop, gate-level simulation, 29 of 30
+mutants) and two misses listed in `signoff/pending`: the tile's cell count
+and 38 to 63 pins over the slew limit. Its hand-off views are written from
+the finished layout, one corner a session. The top is placed and given its
+tree on those views (run 012); its route, GDS and sign-off run have not
+been done yet. Clock latency and skew miss the specification. The open
+items are listed below.
 
 ## Targets and results
 
@@ -41,7 +37,8 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Bench on RTL, both levels | every run BENCH PASS | 12 of 12 pass | `make bench` |
 | Coverage, lines and branches | 90% | 99.7% and 99.3% | `make bench`, runs/coverage.rst |
 | Site-slice cycles x multipliers | 72 or less | 18 x 4 = 72 | workload run of `make bench` |
-| Mutants, all modules | 26 of 30 | 23 of 30 (open) | `make mutants`, runs/mutants.rst |
+| Mutants, all modules, top draw | 26 of 30 | 23 of 30 (open) | `make mutants`, runs/mutants.rst |
+| Mutants, all modules, tile draw | 26 of 30 | 29 of 30 | run 012, tile sign-off |
 | Mutants, control logic | 14 of 20 | 15 of 20 | `make mutants`, runs/mutants.rst |
 | Tile synthesised cells | 72,000 (1.5 x 48,000) | 142,244 (open) | run 007 synthesis |
 | Top synthesised cells | 48,000 (1.5 x 32,000) | 31,718 | run 009 synthesis |
@@ -50,56 +47,58 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top placed worst setup slack, SS | -47 ps or better | -43.2 ps (tile's placed views) | run 009 |
 | Tile setup and hold at global route, SS and FF | 0 or better | +4.8 ps setup, no overflow, no antenna violation | run 011 |
 | Tile detailed route violations | 0 | 0, no antenna violation, 778 mm of wire | run 011 |
+| Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; size and slew open | run 012 |
+| Tile setup and hold, extracted, SS, TT and FF | 0 or better | +0.9 ps setup, +6.6 ps hold | run 012, tile sign-off |
+| Tile slew | 0.32 ns | 0.350 ns at SS, 0.370 ns at FF on nine nets (open) | run 012, tile sign-off |
+| Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch | run 012, `make scan-sim-tile` |
 | Tile setup and hold after the tree, SS and FF | 0 or better | +5.1 ps setup, +9.9 ps hold | run 010 |
 | Tile clock latency, SS | 265 ps inside the tile | 320 to 380 ps (open) | run 010 |
 | Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
-| Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 820 to 840 ps, top registers 661 to 936 ps, on the tile's clock-tree views (open) | run 011, clock-tree stage trial |
-| Clock skew across the block, SS | 100 ps | 275 ps among the top's registers (open) | run 011, clock-tree stage trial |
-| Top setup and hold after the tree, SS and FF | 0 or better | -191.2 ps setup, +8.1 ps hold (open) | run 011, clock-tree stage trial |
+| Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 798 to 817 ps, top registers 664 to 899 ps (open) | run 012, clock-tree stage, tile's final views |
+| Clock skew across the block, SS | 100 ps | 235 ps among the top's registers (open) | run 012, clock-tree stage, tile's final views |
+| Top setup and hold after the tree, SS and FF | 0 or better | -22.5 ps setup, +1.8 ps hold (open) | run 012, on the tile's final views |
 | SLVT share, by cell count | 32% or less | tile 7.9% at global route, top 6.0% placed | `scripts/vt_share.py` on the databases of runs 010 and 009 |
 | Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | `scripts/layout_figures.py` on the placed top of run 009 |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 
-Not measured yet, because no level is routed: detailed routing, DRC, LVS,
-antennas, the static drop, power, extracted timing in every mode and
-corner, the block-wide clock latency and skew, the 64 bank-to-tile slacks,
-and the scan shift through the final netlists. The scripts for the last
-three are in place (`make checks`, `make scan-sim`) and ran on placed
-databases only (runs/checks.rst, runs/simulations.rst).
+Not measured yet, because the top is not routed: the top's detailed
+routing, DRC, LVS, drop, power and extracted timing, the block-wide clock
+latency and skew from flat timing, the 64 bank-to-tile slacks and the scan
+shift through the top's final netlist. The scripts for the last three are
+in place (`make checks`, `make scan-sim`).
 
 ## Open items
 
 * The tile is about twice the size that the locked cell ceiling allows
   (`signoff/pending`, `dwf_tile:size`). Exact accumulation over the whole
   exponent range needs 10,740 flip-flops a tile.
-* The tile's detailed route needs about 41 GB and 2 h 40 min on 6 threads
-  and must run alone on the machine (run 011). Its finish stage (fill,
-  extraction, GDS) and hand-off views from the routed tile are the next
-  steps.
-* The tile's clock tree gives 320 to 380 ps of latency at the slow corner,
-  against 265 ps allowed inside the tile, with SLVT tree buffers and the
-  wide clock gates cloned into local groups (run 010; 380 to 452 ps before,
-  run 007). Whether sign-off's equivalence check accepts the cloned gates
-  has not been run.
+* Nine wide nets of the tile are over the 0.32 ns slew limit once
+  extracted (`dwf_tile:electrical:slew/*`). The slew ECO
+  (`flow/common/eco_slew.tcl`) splits them with 42 buffers, but its
+  detailed route of the whole tile needs the memory of a full route and was
+  killed at 43.5 GB (run 012). The top's global route now keeps a 20% slew
+  margin, and the tile's next route is to do the same. The tile's detailed
+  route needs about 41 GB and 2 h 40 min on 6 threads alone (run 011).
+* The tile's clock tree gives 244 to 320 ps of insertion at the slow
+  corner in its final view, against 265 ps allowed inside the tile.
 * The top's designed clock trunk (`flow/dwf_top/clock_trunk.tcl`) and the
   balancing of the register root and the link and scratch SRAMs against the
-  tiles' flip-flops (`flow/dwf_top/clock_balance.tcl`) are built and were
-  tried at the clock-tree stage on the tile's clock-tree views (run 011).
-  The SRAMs came within 16 ps of the tiles' flip-flops. Still open: the
-  latency (about 830 ps against 595 ps; the die is 653 um on a side and
-  the shortest clock path to the farthest tile pin about 990 um, so the
-  330 ps allowed from the pin to a tile's clock pin cannot be met on this
-  floorplan), the skew among the top's registers (free registers about 691
-  ps on average, those behind clock gates 28 to 158 ps later), and the
-  enables of the egress port's clock gates (-191.2 ps), whose clock pins are
-  clocked about 260 ps before the registers from whose mean arrival the
-  `egress_ready` budget counts.
-* Mutants over all modules: 23 of 30 caught. None of the seven survivors can
-  change a port (runs/mutants.rst).
-* Not yet run: the top's routing and GDS, the tile's hand-off views
-  from its finished layout, the full `signoff run` at either level, the
-  project's flat timing, scan shift and layout scripts on final databases,
-  and `make signoff`. RTL freeze is not declared.
+  tiles' flip-flops (`flow/dwf_top/clock_balance.tcl`) are in the flow
+  (run 012). Still open: the latency (about 810 ps against 595 ps; the die
+  is 653 um on a side and the shortest clock path to the farthest tile pin
+  about 990 um, so the 330 ps allowed from the pin to a tile's clock pin
+  cannot be met on this floorplan) and the skew among the top's registers
+  (those behind clock gates 31 to 157 ps after the free ones, which also
+  sets the top's hold repair: 2,377 endpoints at global route). Registers
+  on port paths must lie within 47 ps of the mean clock arrival for
+  sign-off; the ingress data registers behind clock gates lie up to 124 ps
+  after it (run 012, measured at the clock-tree stage).
+* Mutants over all modules at the top: 23 of 30 caught. None of the seven
+  survivors can change a port (runs/mutants.rst). The tile's draw catches
+  29 of 30.
+* Not yet run: the top's routing, GDS and `signoff run`, the project's flat
+  timing and layout scripts on the final top, the top's scan shift, and
+  `make signoff`. RTL freeze is not declared.
 
 ## Layout of the repository
 

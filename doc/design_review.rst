@@ -71,7 +71,7 @@ The findings are listed below in the order they were found.
      - 215 ps of clock latency inside a tile is below what this kit gives for a tree of its size.
      - moderate
      - 330 ps from the pin to a tile's clock pin and 265 ps inside the tile.
-     - Per-tile latency and skew report and flat timing across both levels, not yet run on a routed design. The tile's tree alone gives 320 to 380 ps at SS (run 010), which misses 265 ps. The top's designed trunk, tried at the clock-tree stage on the tile's clock-tree views, delivers the clock to the tile pins in about 530 ps and to the tiles' flip-flops at 820 to 840 ps (run 011): the 330 ps from the pin does not fit a 653 um die with the pin at its corner
+     - Per-tile latency and skew report and flat timing across both levels, not yet run on a routed top. The tile's tree gives 244 to 320 ps of insertion at SS in its final view (run 012; 320 to 380 ps in run 010), which misses 265 ps at its top end. The top's designed trunk, tried at the clock-tree stage on the tile's clock-tree views, delivers the clock to the tile pins in about 530 ps and to the tiles' flip-flops at 820 to 840 ps (run 011): the 330 ps from the pin does not fit a 653 um die with the pin at its corner
    * - 10
      - A sweep exponent chosen from exponents alone must allow a carry at every step (slice 15 keeps about 1 bit) or clips at slice 1, for a coefficient of -0.6 and inputs at 0.9 of full scale.
      - serious
@@ -97,3 +97,8 @@ The findings are listed below in the order they were found.
      - moderate
      - A start waits until no write is crossing. A write that reaches the core during a pass is discarded and sets the sticky ``coef_dropped``.
      - ``test=coef`` (a write just before ``seq_start``, writes during a pass)
+   * - 15
+     - The link and scratch SRAMs of the second and third tile of each row stand at the row's end, so their buses cross the outer tile, where no repeater can be placed. With the tile at 130 um wide instead of the 67 um first estimated, the crossing is one unbuffered wire of about 170 um.
+     - serious
+     - Open. Repeater sites or a channel on the crossings, or those SRAMs moved next to their own tiles.
+     - Global route of the top on the tile's final views (run 012): -284.4 ps on ``link_rdata`` of tile 1 and -222.6 ps on the scratch write data of tile 2, where placement had passed

@@ -11,30 +11,33 @@ the worst setup slack at the slow corner with the functional constraints,
 5% derates and 28 ps uncertainty, in ps. A dash marks a figure that the run
 did not reach. Area is the standard-cell area of the level.
 
-=== ================================== ========= ====== ========== ====== ======== ====== ===========
-No. Run                                Stage     WNS    TNS        Hold   Overflow DRC    Area (um2)
-=== ================================== ========= ====== ========== ====== ======== ====== ===========
-001 Tile, N = 6, first synthesis       synthesis -      -          -      -        -      17,634
-001 Tile, N = 4, first synthesis       synthesis -208.0 -85,887    -      -        -      17,122
-002 Tile, N = 6, first RTL             placement -482.2 -397,232   -      -        -      19,094
-003 Tile, N = 4, re-pipelined (iter2)  placement -166.0 -11,528    -      -        -      -
-003 Tile, N = 4, final RTL (iter5)     synthesis +86.6  0          -      -        -      -
-004 Tile, N = 4, re-pipelined RTL      placement -61.2  -3,678     -      -        -      19,158
-005 Top, N = 6, first RTL              global    -4,462 -          -      -        -      5,287
-006 Top, N = 4, blocked tile rows      placement -177.0 -1,247     -      -        -      5,905
-007 Tile, one-hot operand select       placement -45.6  -411       -      -        -      19,002
-007 Tile, stock tree, repaired         clock     +5.1   0          +9.6   -        -      -
-007 Tile, repaired at global route     global rt +5.0   0          +10.0  0        -      -
-007 Top, port registers unplaced       placement -243.1 -2,309     -      -        -      5,930
-008 Tile, detailed route, stopped      route 1st -      -          -      -        55,511 -
-009 Top, port registers moved          placement -43.2  -63        -      -        -      5,975
-010 Tile, SLVT tree, cloned gates      clock     +5.1   0          +9.9   -        -      -
-010 Tile, same, at global route        global rt +5.0   0          +10.0  0        -      -
-010 Top, stock tree, tile CTS views    clock     -798.8 -537,834   -847.6 -        -      -
-011 Tile, M2/M3 reserve, global route global rt +4.8   0          -      0        -      -
-011 Tile, detailed route              route     -      -          -      -        0      -
-011 Tile, finished, one SPEF (flow)    final     +0.9   0          +5.7   -        -      20,225
-011 Top, designed trunk, tile CTS views clock     -191.2 -          +8.1   -        -      -
-=== ================================== ========= ====== ========== ====== ======== ====== ===========
+=== =================================== ========= ====== ======== ====== ======== ====== ==========
+No. Run                                 Stage     WNS    TNS      Hold   Overflow DRC    Area (um2)
+=== =================================== ========= ====== ======== ====== ======== ====== ==========
+001 Tile, N = 6, first synthesis        synthesis -      -        -      -        -      17,634
+001 Tile, N = 4, first synthesis        synthesis -208.0 -85,887  -      -        -      17,122
+002 Tile, N = 6, first RTL              placement -482.2 -397,232 -      -        -      19,094
+003 Tile, N = 4, re-pipelined (iter2)   placement -166.0 -11,528  -      -        -      -
+003 Tile, N = 4, final RTL (iter5)      synthesis +86.6  0        -      -        -      -
+004 Tile, N = 4, re-pipelined RTL       placement -61.2  -3,678   -      -        -      19,158
+005 Top, N = 6, first RTL               global    -4,462 -        -      -        -      5,287
+006 Top, N = 4, blocked tile rows       placement -177.0 -1,247   -      -        -      5,905
+007 Tile, one-hot operand select        placement -45.6  -411     -      -        -      19,002
+007 Tile, stock tree, repaired          clock     +5.1   0        +9.6   -        -      -
+007 Tile, repaired at global route      global rt +5.0   0        +10.0  0        -      -
+007 Top, port registers unplaced        placement -243.1 -2,309   -      -        -      5,930
+008 Tile, detailed route, stopped       route 1st -      -        -      -        55,511 -
+009 Top, port registers moved           placement -43.2  -63      -      -        -      5,975
+010 Tile, SLVT tree, cloned gates       clock     +5.1   0        +9.9   -        -      -
+010 Tile, same, at global route         global rt +5.0   0        +10.0  0        -      -
+010 Top, stock tree, tile CTS views     clock     -798.8 -537,834 -847.6 -        -      -
+011 Tile, M2/M3 reserve, global route   global rt +4.8   0        -      0        -      -
+011 Tile, detailed route                route     -      -        -      -        0      -
+011 Tile, finished, one SPEF (flow)     final     +0.9   0        +5.7   -        -      20,225
+011 Top, designed trunk, tile CTS views clock     -191.2 -        +8.1   -        -      -
+012 Tile, sign-off, extracted           final     +0.9   0        +6.6   -        -      20,099
+012 Top, tree on final tile views       clock     -22.5  -        +1.8   -        -      -
+012 Top, global route, stopped          global rt -284.4 -        -61.5  0        -      -
+=== =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

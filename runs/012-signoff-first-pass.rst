@@ -70,6 +70,12 @@ scan-sim-tile``) flushed both chains, 10,277 and 10,278 flip-flops long,
 with no mismatch, and the four-state simulation of the RTL (``make
 xprop-sim``) passed.
 
+The project's layout scripts, on the finished tile and the top after its
+tree (the top has no final database), gave an SLVT share of 8.0% of the
+tile's 146,594 logic cells and 6.3% of the top's 49,817
+(``scripts/vt_share.py``), and tile-to-tile channels of 10.06 to 10.10 um
+and tile-to-SRAM channels of 4.06 um (``scripts/layout_figures.py``).
+
 Tile: slew ECO
 ==============
 

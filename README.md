@@ -57,8 +57,8 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 798 to 817 ps, top registers 664 to 899 ps (open) | run 012, clock-tree stage, tile's final views |
 | Clock skew across the block, SS | 100 ps | 235 ps among the top's registers (open) | run 012, clock-tree stage, tile's final views |
 | Top setup and hold after the tree, SS and FF | 0 or better | -22.5 ps setup, +1.8 ps hold (open) | run 012, on the tile's final views |
-| SLVT share, by cell count | 32% or less | tile 7.9% at global route, top 6.0% placed | `scripts/vt_share.py` on the databases of runs 010 and 009 |
-| Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | `scripts/layout_figures.py` on the placed top of run 009 |
+| SLVT share, by cell count | 32% or less | tile 8.0% finished, top 6.3% after the tree | run 012, `scripts/vt_share.py` |
+| Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | run 012, `scripts/layout_figures.py` on the top after the tree |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 
 Not measured yet, because the top is not routed: the top's detailed

@@ -174,7 +174,12 @@ repair, shows the causes:
   ``scratch_wdata[34]`` 164 um across the outer tile to the first buffer
   (94 fF, 578 ps at the tile's output). The placement moves repeaters
   that land over a tile to its edge (``evacuate_blockages.tcl``), so the
-  crossing stays one unbuffered wire. The floorplan needs repeater sites
+  crossing stays one unbuffered wire. The global router's congestion
+  reports show where the length comes from: over the outer tiles M6 has
+  about 3 tracks a gcell left for these buses, and after 5 iterations 4,895
+  gcells overflowed, nearly all with the link and scratch nets of tiles 1,
+  2, 5 and 6 (401 after 10, 3 after 15), so the router cleared them by
+  detours. The floorplan needs repeater sites
   or a channel on these crossings, or the inner tiles' SRAMs nearer to
   them, before the top can close.
 * Hold: registers behind clock gates are clocked 31 to 157 ps after the

@@ -100,5 +100,5 @@ The findings are listed below in the order they were found.
    * - 15
      - The link and scratch SRAMs of the second and third tile of each row stand at the row's end, so their buses cross the outer tile, where no repeater can be placed. With the tile at 130 um wide instead of the 67 um first estimated, the crossing is one unbuffered wire of about 170 um.
      - serious
-     - Open. Repeater sites or a channel on the crossings, or those SRAMs moved next to their own tiles.
-     - Global route of the top on the tile's final views (run 012): -284.4 ps on ``link_rdata`` of tile 1 and -222.6 ps on the scratch write data of tile 2, where placement had passed
+     - The top's global route keeps no reserve on M6 and M7, the only layers across a tile, which removed the detours in a scratch route (-74.3 ps before repair, run 012). Repeater sites on the crossings, if repair cannot close the rest.
+     - Global route of the top on the tile's final views (run 012): -284.4 ps on ``link_rdata`` of tile 1 and -222.6 ps on the scratch write data of tile 2 with the platform's reserve, where placement had passed; the flow's global route with the new setting has not run yet

@@ -188,6 +188,28 @@ repair, shows the causes:
   the network's registers) need hold buffers by the thousand, which the
   flow's repair at global route inserts one incremental route at a time.
 
-What stays open from this run, in the order of the next steps: the
-crossings of the outer tiles, the gated registers' skew, and then the
-top's route, ECO, GDS and sign-off run.
+A second scratch global route of the same tree with no reserve on M6 and
+M7 (``set_global_routing_layer_adjustment`` 0.0 on both; the platform
+reserves 25%) cleared the detours in 6 extra iterations and 2 minutes
+instead of 18 and 12:
+
+::
+
+    M6             7322786        720077            9.83%             0 /  0 /  0
+    M7            11623861         35749            0.31%             0 /  0 /  0
+    Total         34722793       2390540            6.88%             0 /  0 /  0
+    worst slack max -74.3
+    worst slack min -40.0
+    setup violating endpoints: 110
+    hold violating endpoints: 162
+
+The worst setup paths are then the egress output register (-74.3 ps), the
+spinor banks' write data (-56.3 ps), ``seq_stall`` (-50.2 ps) and the
+scratch SRAMs' address and write enable (-50.0 ps), all before repair.
+``flow/dwf_top/late.mk`` now sets this for the top's global route
+(``DWF_GRT_ADJUST``); the flow has not yet run with it.
+
+What stays open from this run, in the order of the next steps: the top's
+global route with the M6 and M7 capacity, repeaters on the outer-tile
+crossings if repair cannot close them, the gated registers' skew, and then
+the top's route, ECO, GDS and sign-off run.

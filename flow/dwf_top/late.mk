@@ -12,6 +12,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DWF_ROOT)/flow/dwf_top/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 5
 
+# Over the outer tiles only M6 runs across, and the inner tiles' link and
+# scratch buses cross there: the platform's 25% reserve on M6 and M7 left
+# them about 3 tracks a gcell and the router took long detours (-284.4 ps
+# at global route). With no reserve on M6 and M7 the same tree routed with
+# -74.3 ps before repair, 162 hold endpoints instead of 1,316 (run 012).
+export PRE_GLOBAL_ROUTE_TCL   = $(DWF_ROOT)/flow/common/pre_grt.tcl
+export DWF_GRT_ADJUST         = M6 0.0 M7 0.0
+
 # The global route's estimate misses the resistance of a wide net's M2 and
 # M3 branches (the tile's extracted slews came out up to 0.37 ns against
 # the 0.32 ns limit, run 012): repair_design keeps 20% of the limit free

@@ -45,7 +45,7 @@ The findings are listed below in the order they were found.
    * - 4
      - A core reset in mid-packet loses the framing, so a payload beat is taken as a header.
      - serious
-     - ``ingress_first`` marks headers, and     ` after a core reset the ingress discards until a start of pass header.
+     - ``ingress_first`` marks headers, and after a core reset the ingress discards until a start of pass header.
      - ``test=core_reset`` (reset in mid-packet, access in the first cycle after it)
    * - 5
      - At N = 8 a 48-beat stack written to one bank competes with that bank's reads and misses the scaled rate.

@@ -207,9 +207,17 @@ The worst setup paths are then the egress output register (-74.3 ps), the
 spinor banks' write data (-56.3 ps), ``seq_stall`` (-50.2 ps) and the
 scratch SRAMs' address and write enable (-50.0 ps), all before repair.
 ``flow/dwf_top/late.mk`` now sets this for the top's global route
-(``DWF_GRT_ADJUST``); the flow has not yet run with it.
+(``DWF_GRT_ADJUST``). The flow's clock-tree stage then ran again (its key
+had changed) and gave the same -22.45 ps and +1.81 ps, and its global
+route (``make -f flow/flow.mk top-grt TILE_VIEWS_FROM=6_final
+NUM_CORES=4``, 44 minutes) ended with no overflow and no antenna
+violation: ``repair_design`` took 12 minutes instead of 42, setup repair
+left -25.6 ps on 3 endpoints (``u_scheduler.start_sample``, a
+``seq_start`` port register, with -42.4 ps in all), and hold repair
+inserted 1,038 buffers and ended at +10.0 ps. This is the top's
+global-route database for the next detailed route.
 
 What stays open from this run, in the order of the next steps: the top's
-global route with the M6 and M7 capacity, repeaters on the outer-tile
-crossings if repair cannot close them, the gated registers' skew, and then
-the top's route, ECO, GDS and sign-off run.
+detailed route, ECO, GDS and sign-off run from this global route, the
+``seq_start`` and ``seq_stall`` port paths (-25.6 ps), and the gated
+registers' skew.

@@ -38,6 +38,7 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 012 Tile, sign-off, extracted           final     +0.9   0        +6.6   -        -      20,099
 012 Top, tree on final tile views       clock     -22.5  -        +1.8   -        -      -
 012 Top, global route, stopped          global rt -284.4 -        -61.5  0        -      -
+012 Top, M6 and M7 free, global rt      global rt -25.6  -42      +10.0  0        -      -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

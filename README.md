@@ -24,8 +24,9 @@ corner, equivalence, DRC, LVS, drop, gate-level simulation, 29 of 30
 mutants) and two misses listed in `signoff/pending`: the tile's cell count
 and 38 to 63 pins over the slew limit. Its hand-off views are written from
 the finished layout, one corner a session. The top is placed and given its
-tree on those views (run 012); its route, GDS and sign-off run have not
-been done yet. Clock latency and skew miss the specification. The open
+tree on those views and globally routed with no overflow, -25.6 ps of
+setup on three port registers and +10.0 ps of hold (run 012); its detailed
+route, GDS and sign-off run have not been done yet. Clock latency and skew miss the specification. The open
 items are listed below.
 
 ## Targets and results
@@ -57,6 +58,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 798 to 817 ps, top registers 664 to 899 ps (open) | run 012, clock-tree stage, tile's final views |
 | Clock skew across the block, SS | 100 ps | 235 ps among the top's registers (open) | run 012, clock-tree stage, tile's final views |
 | Top setup and hold after the tree, SS and FF | 0 or better | -22.5 ps setup, +1.8 ps hold (open) | run 012, on the tile's final views |
+| Top setup and hold at global route, SS and FF | 0 or better | -25.6 ps setup on 3 port registers, +10.0 ps hold, no overflow (open) | run 012, no reserve on M6 and M7 |
 | SLVT share, by cell count | 32% or less | tile 8.0% finished, top 6.3% after the tree | run 012, `scripts/vt_share.py` |
 | Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | run 012, `scripts/layout_figures.py` on the top after the tree |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |

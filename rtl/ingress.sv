@@ -73,8 +73,7 @@ module ingress (
   logic         head_from_push;
   logic         tail_from_push;
   logic         tail_valid_next;
-  logic         head_clk;
-  logic         tail_clk;
+  logic         head_load;
 
   assign input_push     = ingress_valid && ingress_ready;
   assign head_from_tail = input_pop && tail_valid;
@@ -95,28 +94,24 @@ module ingress (
     end
   end
 
-  clock_gate u_head_gate (
-    .clk_in      (clk),
-    .enable      (head_from_tail || head_from_push),
-    .test_enable (scan_en),
-    .clk_out     (head_clk)
-  );
+  // The entries take ingress_data straight from the port, so they are clocked
+  // with the other registers and load through an enable. Behind a clock gate
+  // they were clocked up to 124 ps after the registers' mean arrival, where
+  // port registers must lie within 47 ps of it.
+  assign head_load = head_from_tail || head_from_push;
 
-  clock_gate u_tail_gate (
-    .clk_in      (clk),
-    .enable      (tail_from_push),
-    .test_enable (scan_en),
-    .clk_out     (tail_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data  <= head_from_tail ? tail_data : ingress_data;
-    head_first <= head_from_tail ? tail_first : ingress_first;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data  <= head_from_tail ? tail_data : ingress_data;
+      head_first <= head_from_tail ? tail_first : ingress_first;
+    end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_data  <= ingress_data;
-    tail_first <= ingress_first;
+  always_ff @(posedge clk) begin
+    if (tail_from_push) begin
+      tail_data  <= ingress_data;
+      tail_first <= ingress_first;
+    end
   end
 
   // ==========================================================================

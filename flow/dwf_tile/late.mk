@@ -24,3 +24,11 @@ export SETUP_SLACK_MARGIN     = 5
 # M3 moves wires up.
 export PRE_GLOBAL_ROUTE_TCL = $(DWF_ROOT)/flow/common/pre_grt.tcl
 export DWF_GRT_ADJUST       = M2 0.5 M3 0.4 M4 0.15 M5 0.15
+
+# Global-route repair: the extracted slew of an 80-load net reached 0.35 ns
+# at SS against 0.32 ns where the global route's estimate was under the
+# limit (run 012). A ceiling of 64 loads splits the 184 nets above it (a
+# 64-load net in the same box comes to about 0.25 ns), and repair_design
+# keeps 20% of the slew limit free.
+export DWF_GRT_SLEW_MARGIN = 20
+export DWF_GRT_MAX_FANOUT  = 64

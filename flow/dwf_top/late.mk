@@ -23,7 +23,7 @@ export DWF_GRT_ADJUST         = M6 0.0 M7 0.0
 # The global route's estimate misses the resistance of a wide net's M2 and
 # M3 branches (the tile's extracted slews came out up to 0.37 ns against
 # the 0.32 ns limit, run 012): repair_design keeps 20% of the limit free
-export SLEW_MARGIN            = 20
+export DWF_GRT_SLEW_MARGIN    = 20
 
 
 # Designed trunk from the southwest corner to the band's centre, an H-tree

@@ -12,9 +12,10 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(DWF_ROOT)/build/flow
 NUM_CORES ?= 4
 
-# The tile's detailed route was killed for memory at 8 threads (38.6 GB in
-# its first pass on a 47 GB machine), so routing runs on fewer threads
-ROUTE_CORES ?= 6
+# The tile's detailed route peaked at 41.4 GB on 6 threads and took 2 h 40
+# min (run 011); its memory hardly follows the thread count, so it runs on
+# 10 threads with no other large job beside it
+ROUTE_CORES ?= 10
 # The top's detailed route needs far less memory and runs on 8 threads
 TOP_ROUTE_CORES ?= 8
 # The ECO's incremental route, at a fixed count so that it repeats exactly

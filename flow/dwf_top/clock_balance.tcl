@@ -81,12 +81,25 @@ proc measure {} {
 }
 
 # Puts n buffers in series ahead of the load pins, beside the first of them
-proc pad {name_prefix load_terms count} {
+# or, for the registers of a leaf, at their centre, where the leaf's own
+# buffer stands
+proc pad {name_prefix load_terms count {at first}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set first [lindex $load_terms 0]
   set net [$first getNet]
   lassign [$first getAvgXY] found x y
+  if {$at eq "centre"} {
+    set xs {}
+    set ys {}
+    foreach term $load_terms {
+      lassign [$term getAvgXY] found term_x term_y
+      lappend xs $term_x
+      lappend ys $term_y
+    }
+    set x [expr {round([mean $xs])}]
+    set y [expr {round([mean $ys])}]
+  }
   for {set i 0} {$i < $count} {incr i} {
     set name ${name_prefix}_$::dwf_pad_index
     incr ::dwf_pad_index
@@ -240,6 +253,69 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Free registers: the gated registers stay after the free ones however their
+# gates are clocked, since each gate adds its own delay and a small tree.
+# The free registers on each leaf net get buffers in series ahead of their
+# clock pins until they are clocked with the gated registers' mean.
+# ----------------------------------------------------------------------------
+if {$::env(DWF_BALANCE_FREE)} {
+  # A series buffer ahead of a full leaf is slower than one ahead of a gate,
+  # so the first round guesses long and the later rounds learn the step
+  set free_step 35.0
+  set free_before {}
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set gated_arrivals {}
+    set groups {}
+    dict for {id pin} $core_pins {
+      set cell [[$pin instance] liberty_cell]
+      if {[get_name $cell] eq $::env(DWF_TILE_MASTER) || [get_property $cell is_memory]} {
+        continue
+      }
+      set arrival [clock_arrival $pin]
+      if {[dict exists $gated_names $id]} {
+        lappend gated_arrivals $arrival
+      } else {
+        set term [sta::sta_to_db_pin $pin]
+        dict lappend groups [[$term getNet] getName] [list $term $arrival]
+      }
+    }
+    set target [mean $gated_arrivals]
+    set moved {}
+    set padded 0
+    set offsets {}
+    set plan {}
+    dict for {net entries} $groups {
+      set arrival [mean [lmap entry $entries {lindex $entry 1}]]
+      lappend offsets [expr {$arrival - $target}]
+      if {[dict exists $free_before $net]} {
+        lassign [dict get $free_before $net] old old_count
+        lappend moved [expr {($arrival - $old) / $old_count}]
+      }
+      lappend plan $net $arrival [lmap entry $entries {lindex $entry 0}]
+    }
+    if {[llength $moved] > 0 && [mean $moved] > 1.0} {
+      set free_step [mean $moved]
+    }
+    foreach {net arrival terms} $plan {
+      set count [expr {int(round(($target - $arrival) / $free_step))}]
+      if {$count > 0} {
+        pad clktrunk_free_pad $terms $count centre
+        dict set free_before [[[lindex $terms 0] getNet] getName] [list $arrival $count]
+        incr padded $count
+      }
+    }
+    utl::info FLW 961 [format "clock_balance: free registers, round %d, gated registers at %.1f ps, %d leaf nets from %+.1f to %+.1f ps of them, %d buffers ahead" \
+      $round $target [dict size $groups] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $padded]
+    global_connect
+    if {$padded == 0} {
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Register root and tiles
 # ----------------------------------------------------------------------------
 for {set round 0} {$round < 5} {incr round} {
@@ -318,4 +394,189 @@ for {set round 0} {$round < 4} {incr round} {
     pad clktrunk_sram_pad [list [$inst findITerm clk]] $count
   }
   global_connect
+}
+
+# ----------------------------------------------------------------------------
+# Port registers: sign-off holds each register on a port path to within 5%
+# of the period of the mean arrival over all the top's registers, and that
+# mean lies after the free registers because the gated ones come late. Each
+# leaf net's early port registers get buffers in series ahead of their clock
+# pins until they are clocked at the mean. Late ones are reported.
+# ----------------------------------------------------------------------------
+if {$::env(DWF_BALANCE_PORTS)} {
+  set port_window [expr {0.05 * 943.0}]
+  set port_target 10.0
+  # Scan ports are timed in the shift mode only, at 100 MHz, whose window is
+  # ten times wider
+  set skip_ports {core_clk ring_clk scan_en test_mode scan_in* scan_out*}
+  proc port_skipped {name patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # Registers reached from an input port, or reaching an output port, through
+  # combinational cells only
+  proc port_register_terms {block skip} {
+    set found {}
+    set visited {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      if {![port_skipped [$bterm getName] $skip] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $visited [$net getId]]} {
+          continue
+        }
+        dict set visited [$net getId] 1
+        foreach term [$net getITerms] {
+          if {![$term isInputSignal]} {
+            continue
+          }
+          set inst [$term getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match $::env(DWF_CLOCK_GATE_MASTERS) [$master getName]]} {
+            continue
+          }
+          if {[string match "*DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
+            dict set found [[$inst findITerm CLK] getId] 1
+            continue
+          }
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    set visited {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      if {![port_skipped [$bterm getName] $skip] && [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $visited [$net getId]]} {
+          continue
+        }
+        dict set visited [$net getId] 1
+        foreach term [$net getITerms] {
+          if {![$term isOutputSignal]} {
+            continue
+          }
+          set inst [$term getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[string match "*DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
+            dict set found [[$inst findITerm CLK] getId] 1
+            continue
+          }
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+              lappend next [$in getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    return [dict keys $found]
+  }
+
+  set port_pins {}
+  foreach id [port_register_terms $block $skip_ports] {
+    if {[dict exists $core_pins $id]} {
+      dict set port_pins $id [dict get $core_pins $id]
+    }
+  }
+  foreach id [dict keys $port_pins] {
+    set cell [[[dict get $port_pins $id] instance] liberty_cell]
+    if {[get_name $cell] eq $::env(DWF_TILE_MASTER) || [get_property $cell is_memory]} {
+      dict unset port_pins $id
+    }
+  }
+  if {[dict size $port_pins] == 0} {
+    utl::error FLW 959 "clock_balance: no port register found"
+  }
+
+  set port_step 20.0
+  set port_before {}
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [measure] tiles registers
+    set target [mean $registers]
+    set groups {}
+    set offsets {}
+    dict for {id pin} $port_pins {
+      set term [sta::sta_to_db_pin $pin]
+      set arrival [clock_arrival $pin]
+      lappend offsets [expr {$arrival - $target}]
+      dict lappend groups [[$term getNet] getName] [list $term $arrival]
+    }
+    set moved {}
+    set plan {}
+    dict for {net entries} $groups {
+      set arrival [mean [lmap entry $entries {lindex $entry 1}]]
+      if {[dict exists $port_before $net]} {
+        lassign [dict get $port_before $net] old old_count
+        if {$old_count > 0} {
+          lappend moved [expr {($arrival - $old) / $old_count}]
+        }
+      }
+      set early {}
+      set early_arrivals {}
+      foreach entry $entries {
+        lassign $entry term time
+        if {$time < $target - $port_target} {
+          lappend early $term
+          lappend early_arrivals $time
+        }
+      }
+      if {[llength $early] > 0} {
+        lappend plan $net [mean $early_arrivals] $early
+      }
+    }
+    if {[llength $moved] > 0 && [mean $moved] > 1.0} {
+      set port_step [mean $moved]
+    }
+    set padded 0
+    set late 0
+    set late_names {}
+    dict for {id pin} $port_pins {
+      if {[clock_arrival $pin] - $target > $port_window} {
+        incr late
+        lappend late_names [get_full_name [$pin instance]]
+      }
+    }
+    foreach {net arrival early} $plan {
+      set count [expr {int(round(($target - $arrival) / $port_step))}]
+      if {$count > 0} {
+        pad clktrunk_port_pad $early $count centre
+        dict set port_before [[[lindex $early 0] getNet] getName] [list $arrival $count]
+        incr padded $count
+      }
+    }
+    utl::info FLW 960 [format "clock_balance: ports, round %d, mean %.1f ps, %d port registers from %+.1f to %+.1f ps of it, %d late by over %.0f ps, %d buffers ahead" \
+      $round $target [dict size $port_pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $late $port_window $padded]
+    global_connect
+    if {$padded == 0} {
+      break
+    }
+  }
+  foreach name [lrange $late_names 0 9] {
+    utl::warn FLW 962 "clock_balance: port register $name is clocked over [format %.0f $port_window] ps after the mean"
+  }
 }

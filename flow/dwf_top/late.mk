@@ -55,3 +55,8 @@ export DWF_TREE_SRAM_MASTERS  = fakeram_256x64
 # layout, so the merge lets them stay empty
 export ADDITIONAL_GDS  = $(abspath $(WORK_HOME)/../dwf_tile/results/asap7/dwf_tile/base/6_final.gds)
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# Clock balance after the tree (clock_balance.tcl): the free registers to
+# the gated ones' mean, and the registers on port paths to the mean of all
+export DWF_BALANCE_FREE  = 1
+export DWF_BALANCE_PORTS = 1

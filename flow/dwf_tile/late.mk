@@ -25,10 +25,9 @@ export SETUP_SLACK_MARGIN     = 5
 export PRE_GLOBAL_ROUTE_TCL = $(DWF_ROOT)/flow/common/pre_grt.tcl
 export DWF_GRT_ADJUST       = M2 0.5 M3 0.4 M4 0.15 M5 0.15
 
-# Global-route repair: the extracted slew of an 80-load net reached 0.35 ns
-# at SS against 0.32 ns where the global route's estimate was under the
-# limit (run 012). A ceiling of 64 loads splits the 184 nets above it (a
-# 64-load net in the same box comes to about 0.25 ns), and repair_design
-# keeps 20% of the slew limit free.
+# Global-route repair keeps 20% of the slew limit free: the extracted slew
+# of an 80-load net reached 0.35 ns at SS where the global route's estimate
+# was under the 0.32 ns limit (run 012). A fanout ceiling of 64 made it far
+# worse (run 013): repair_design split 116 nets behind BUFx2 buffers of 64
+# loads each, and 7,270 pins came out over the limit at SS, up to 0.49 ns.
 export DWF_GRT_SLEW_MARGIN = 20
-export DWF_GRT_MAX_FANOUT  = 64

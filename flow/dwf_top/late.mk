@@ -60,3 +60,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # the gated ones' mean, and the registers on port paths to the mean of all
 export DWF_BALANCE_FREE  = 1
 export DWF_BALANCE_PORTS = 1
+
+# Delay on seq_start and seq_stall ahead of the reset gate at their sample
+# registers (post_cts.tcl): 50 ps were missing at FF, about 12 ps a buffer
+export DWF_INPUT_DELAY_BUF   = BUFx2_ASAP7_75t_R
+export DWF_INPUT_DELAY_COUNT = 6

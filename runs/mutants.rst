@@ -18,7 +18,10 @@ the twelve runs of the testbench are given below. They are those of the
 RTL in which the egress registers load through enables (commit 5eb1945).
 Its draw differs from the one on the RTL before in a few caught mutants
 (93 is now in the egress); its survivors are the same faults as before,
-numbered one higher from 21 on.
+numbered one higher from 21 on. On the RTL in which the ingress input
+buffer also loads through enables (commit 5700287), the draw ran again
+(``signoff run signoff/dwf_top.toml --only mutants -j 4``, 698 s) and gave
+the same counts and the same survivors.
 
 ============== ====== ====== ====== ===============================
 Draw           Drawn  Caught Needed Survivors

@@ -39,6 +39,14 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 012 Top, tree on final tile views       clock     -22.5  -        +1.8   -        -      -
 012 Top, global route, stopped          global rt -284.4 -        -61.5  0        -      -
 012 Top, M6 and M7 free, global rt      global rt -25.6  -42      +10.0  0        -      -
+013 Tile, fanout ceiling, global rt     global rt -9.8   -30      +10.0  0        -      -
+013 Tile, fanout ceiling, routed        route     -      -        -      -        0      -
+013 Tile, same, sign-off timing         final     -20.0  -105     -      -        -      -
+013 Tile, slew margin only, global rt   global rt +5.0   0        +10.0  0        -      -
+013 Top, neither balance step           clock     -19.0  -        +8.1   -        -      -
+013 Top, free and port balance          clock     +4.5   -        -51.6  -        -      -
+013 Top, same, delay on seq inputs      clock     +5.5   -        -36.8  -        -      -
+013 Top, global route, stopped          global rt -54.3  -1,334   -      0        -      -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

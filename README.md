@@ -18,16 +18,19 @@ scheduler and a control ring node on its own 100 MHz clock.
 
 **Status: not signed off.** The RTL, the reference model and the
 testbench are complete at full size and pass, with coverage in CI. The
-finished tile has had its first full `signoff run` (run 012): SIGNOFF OPEN,
-with 24 checks passed (setup +0.9 ps and hold +6.6 ps in every mode and
-corner, equivalence, DRC, LVS, drop, gate-level simulation, 29 of 30
-mutants) and two misses listed in `signoff/pending`: the tile's cell count
-and 38 to 63 pins over the slew limit. Its hand-off views are written from
-the finished layout, one corner a session. The top is placed and given its
-tree on those views and globally routed with no overflow, -25.6 ps of
-setup on three port registers and +10.0 ps of hold (run 012); its detailed
-route, GDS and sign-off run have not been done yet. Clock latency and skew miss the specification. The open
-items are listed below.
+tile's first full `signoff run` (run 012) gave SIGNOFF OPEN, with 24
+checks passed (setup +0.9 ps and hold +6.6 ps in every mode and corner,
+equivalence, DRC, LVS, drop, gate-level simulation, 29 of 30 mutants) and
+two misses listed in `signoff/pending`: the tile's cell count and 38 to 63
+pins over the slew limit. The committed flow now builds the tile with a
+20% slew margin at global route (run 013); that layout reaches global route with +5.0 ps of setup, +10.0 ps of hold
+and no overflow (run 013) and has not yet been through `signoff run`. The top is
+placed and given its tree on the final views of the run's first tile
+layout (the one with the fanout ceiling), with the free
+registers balanced to the gated ones and the port registers to the mean
+(run 013); its detailed route, GDS and sign-off run have not been done
+yet. Clock latency and skew miss the specification. The open items are
+listed below.
 
 ## Targets and results
 
@@ -46,19 +49,19 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile utilisation at the floorplan | 58% | 58.07% (130.4 x 260.9 um) | `make tile-check`, run 007 |
 | Tile placed worst setup slack, SS | -47 ps or better | -45.6 ps | run 007 |
 | Top placed worst setup slack, SS | -47 ps or better | -43.2 ps (tile's placed views) | run 009 |
-| Tile setup and hold at global route, SS and FF | 0 or better | +4.8 ps setup, no overflow, no antenna violation | run 011 |
-| Tile detailed route violations | 0 | 0, no antenna violation, 778 mm of wire | run 011 |
+| Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation | run 013, 20% slew margin |
+| Tile detailed route violations | 0 | 0, no antenna violation, 781 mm of wire, 1 h 27 min on 10 threads | run 013, first layout |
 | Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; size and slew open | run 012 |
 | Tile setup and hold, extracted, SS, TT and FF | 0 or better | +0.9 ps setup, +6.6 ps hold | run 012, tile sign-off |
 | Tile slew | 0.32 ns | 0.350 ns at SS, 0.370 ns at FF on nine nets (open) | run 012, tile sign-off |
 | Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch | run 012, `make scan-sim-tile` |
 | Tile setup and hold after the tree, SS and FF | 0 or better | +5.1 ps setup, +9.9 ps hold | run 010 |
-| Tile clock latency, SS | 265 ps inside the tile | 320 to 380 ps (open) | run 010 |
+| Tile clock latency, SS | 265 ps inside the tile | 244 to 299 ps in the final view (open) | run 013, first layout |
 | Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
-| Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 798 to 817 ps, top registers 664 to 899 ps (open) | run 012, clock-tree stage, tile's final views |
-| Clock skew across the block, SS | 100 ps | 235 ps among the top's registers (open) | run 012, clock-tree stage, tile's final views |
-| Top setup and hold after the tree, SS and FF | 0 or better | -22.5 ps setup, +1.8 ps hold (open) | run 012, on the tile's final views |
-| Top setup and hold at global route, SS and FF | 0 or better | -25.6 ps setup on 3 port registers, +10.0 ps hold, no overflow (open) | run 012, no reserve on M6 and M7 |
+| Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 795 to 815 ps, top registers 758 to 856 ps (open) | run 013, clock-tree stage, first tile's final views |
+| Clock skew across the block, SS | 100 ps | 99 ps among the top's registers, from the tree stage's estimate; not measured flat (open) | run 013, clock-tree stage, first tile's final views |
+| Top setup and hold after the tree, SS and FF | 0 or better | +5.5 ps setup, -36.8 ps hold on two input sample registers (open) | run 013, first tile's final views |
+| Top setup and hold at global route, SS and FF | 0 or better | -54.3 ps setup on 3 scratch SRAM inputs, no overflow; stopped in hold repair (open) | run 013, first tile's final views |
 | SLVT share, by cell count | 32% or less | tile 8.0% finished, top 6.3% after the tree | run 012, `scripts/vt_share.py` |
 | Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | run 012, `scripts/layout_figures.py` on the top after the tree |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
@@ -74,33 +77,40 @@ in place (`make checks`, `make scan-sim`).
 * The tile is about twice the size that the locked cell ceiling allows
   (`signoff/pending`, `dwf_tile:size`). Exact accumulation over the whole
   exponent range needs 10,740 flip-flops a tile.
-* Nine wide nets of the tile are over the 0.32 ns slew limit once
-  extracted (`dwf_tile:electrical:slew/*`). The slew ECO
-  (`flow/common/eco_slew.tcl`) splits them with 42 buffers, but its
-  detailed route of the whole tile needs the memory of a full route and was
-  killed at 43.5 GB (run 012). The top's global route now keeps a 20% slew
-  margin, and the tile's next route is to do the same. The tile's detailed
-  route needs about 41 GB and 2 h 40 min on 6 threads alone (run 011).
-* The tile's clock tree gives 244 to 320 ps of insertion at the slow
-  corner in its final view, against 265 ps allowed inside the tile.
-* The top's designed clock trunk (`flow/dwf_top/clock_trunk.tcl`) and the
-  balancing of the register root and the link and scratch SRAMs against the
-  tiles' flip-flops (`flow/dwf_top/clock_balance.tcl`) are in the flow
-  (run 012). Still open: the latency (about 810 ps against 595 ps; the die
-  is 653 um on a side and the shortest clock path to the farthest tile pin
-  about 990 um, so the 330 ps allowed from the pin to a tile's clock pin
-  cannot be met on this floorplan) and the skew among the top's registers
-  (those behind clock gates 31 to 157 ps after the free ones, which also
-  sets the top's hold repair: 2,377 endpoints at global route). Registers
-  on port paths must lie within 47 ps of the mean clock arrival for
-  sign-off; the ingress data registers behind clock gates lie up to 124 ps
-  after it (run 012, measured at the clock-tree stage).
+* Nine wide nets of the tile were over the 0.32 ns slew limit once
+  extracted (`dwf_tile:electrical:slew/*`, run 012). The tile's global
+  route now keeps a 20% slew margin; a fanout ceiling of 64 loads, tried
+  first, left 116 nets behind `BUFx2` buffers and 7,270 pins over the limit
+  and was taken out (run 013). That layout's slew has not yet been judged. The slew ECO
+  (`flow/common/eco_slew.tcl`) is not a tile stage: its detailed route
+  loads the whole tile (43.3 GB at the peak of a full route on 10 threads,
+  1 h 33 min, run 013).
+* The tile's clock tree gives 244 to 299 ps of insertion at the slow
+  corner in its final view (run 013, first layout), against 265 ps allowed
+  inside the tile.
+* The top's designed clock trunk (`flow/dwf_top/clock_trunk.tcl`) and its
+  balance (`flow/dwf_top/clock_balance.tcl`) are in the flow: the register
+  root, the link and scratch SRAMs and the tiles' H-tree against the tiles'
+  flip-flops, the free registers of each leaf against the gated ones, and
+  the port registers against the mean. After the tree the top's registers
+  lie from 758 to 856 ps and the port registers within -12 to +18 ps of the
+  mean at SS (run 013). Still open: the latency (about 800 ps against
+  595 ps; the die is 653 um on a side and the shortest clock path to the
+  farthest tile pin about 990 um, so the 330 ps allowed from the pin to a
+  tile's clock pin cannot be met on this floorplan); the three registers
+  beside the `seq_start`, `seq_stall` and `seq_done` pins, which are
+  balanced at SS but lie 64 ps after the mean at FF, so they miss hold by
+  36.8 ps after repair and would fail sign-off's 47 ps window at FF; and
+  -54.3 ps of setup into a scratch SRAM's write data at global route (run
+  013, on the first tile's views).
 * Mutants over all modules at the top: 23 of 30 caught. None of the seven
   survivors can change a port (runs/mutants.rst). The tile's draw catches
   29 of 30.
 * Not yet run: the top's routing, GDS and `signoff run`, the project's flat
   timing and layout scripts on the final top, the top's scan shift, and
-  `make signoff`. RTL freeze is not declared.
+  `make signoff`. The tile's full `signoff run` has not been repeated on
+  the layout that the committed flow now builds. RTL freeze is not
+  declared.
 
 ## Layout of the repository
 

@@ -17,16 +17,16 @@ Synthesis, floorplan and placement keys were those of run 011, and the
 clock tree came out as in run 010 (+5.05 ps setup, +9.93 ps hold after
 repair, 5 minutes). Global placement took 28 minutes, global routing 22.
 
-========================= ========== ===========
-Stage                     Elapsed    Peak memory
-========================= ========== ===========
-Synthesis                 4 min      0.7 GB
-Global placement          28 min     2.6 GB
-Clock tree and repair     5 min      2.8 GB
-Global route and repair   22 min     4.6 GB
-Detailed route, 10 threads 1 h 33 min 44.4 GB
-Finish (fill, RCX, GDS)   6 min      4.6 GB
-========================= ========== ===========
+=========================== ========== ===========
+Stage                       Elapsed    Peak memory
+=========================== ========== ===========
+Synthesis                   4 min      0.7 GB
+Global placement            28 min     2.6 GB
+Clock tree and repair       5 min      2.8 GB
+Global route and repair     22 min     4.6 GB
+Detailed route, 10 threads  1 h 33 min 44.4 GB
+Finish (fill, RCX, GDS)     6 min      4.6 GB
+=========================== ========== ===========
 
 Tile: fanout ceiling at global route
 ====================================

@@ -152,7 +152,10 @@ From the same clock tree, the global route's repair with the 20% slew
 margin alone found 33 slew and 1 capacitance violations, inserted 75
 buffers on 32 nets, and ended setup repair at +5.0 ps and hold repair at
 +10.0 ps (252 hold buffers), with no overflow and no antenna violation, in
-17 minutes. Its detailed route followed on 10 threads.
+17 minutes. Its detailed route on 10 threads ended with no violation
+(46,744, 6,305, 5,112, 180, 8 and 0 in passes 0 to 5) after about
+1 h 50 min, at a router peak of 43.4 GB. Its finish stage and its
+``signoff run`` did not run in this run.
 
 Not done in this run
 ====================

@@ -47,6 +47,7 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 013 Top, free and port balance          clock     +4.5   -        -51.6  -        -      -
 013 Top, same, delay on seq inputs      clock     +5.5   -        -36.8  -        -      -
 013 Top, global route, stopped          global rt -54.3  -1,334   -      0        -      -
+013 Tile, slew margin only, routed      route     -      -        -      -        0      -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

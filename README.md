@@ -23,8 +23,9 @@ checks passed (setup +0.9 ps and hold +6.6 ps in every mode and corner,
 equivalence, DRC, LVS, drop, gate-level simulation, 29 of 30 mutants) and
 two misses listed in `signoff/pending`: the tile's cell count and 38 to 63
 pins over the slew limit. The committed flow now builds the tile with a
-20% slew margin at global route (run 013); that layout reaches global route with +5.0 ps of setup, +10.0 ps of hold
-and no overflow (run 013) and has not yet been through `signoff run`. The top is
+20% slew margin at global route (run 013); that layout has +5.0 ps of setup, +10.0 ps of hold and no overflow at
+global route and a detailed route with no violation (run 013), and has not
+yet been finished or through `signoff run`. The top is
 placed and given its tree on the final views of the run's first tile
 layout (the one with the fanout ceiling), with the free
 registers balanced to the gated ones and the port registers to the mean

@@ -471,9 +471,11 @@ rows holds the ingress at its west end, four spinor banks, the network,
 scheduler and coefficient table at the centre, four more banks and the
 egress at its east end. Each bank's pins face the centre. At each end of
 each tile row stands a block of four 256 x 64 macros, the link and scratch
-macros of the two nearest tiles, as two pairs stacked 84 um tall and facing
+macros of the two nearest tiles, as two pairs stacked 86 um tall and facing
 each other across a 12 um channel that holds their hold buffers and the
-link-port multiplexers. Top signals route on M1 to M7 and cross the tiles on
+link-port multiplexers. The two macros of a pair stand 2 um apart, because
+their read data pins lie at the corners and abutted macros leave the router
+no legal way into them. Top signals route on M1 to M7 and cross the tiles on
 M6 and M7. M8 and M9 carry the power mesh. Top cells are placed only in the
 band and the macro columns.
 

@@ -21,6 +21,7 @@ PIN_LENGTH = 0.192
 MACRO_HALO = 2.0
 TILE_CHANNEL = 10.08
 SRAM_CHANNEL = 11.984
+SRAM_STACK_GAP = 2.016
 COLUMN_GAP = 4.08
 BANK_CHANNEL = 14.4
 BAND_MARGIN = 8.0
@@ -238,7 +239,7 @@ def plan_top(netlist):
         core_width = side - 2 * margin
         free = (core_width * band
                 - 8 * (bank_width + 2 * MACRO_HALO) * (bank_height + 2 * MACRO_HALO)
-                + 4 * (column * tile_height - 2 * (sram_width + 2 * MACRO_HALO) * (2 * sram_height + 2 * MACRO_HALO)))
+                + 4 * (column * tile_height - 2 * (sram_width + 2 * MACRO_HALO) * (2 * sram_height + SRAM_STACK_GAP + 2 * MACRO_HALO)))
         if cells / free <= TOP_CELL_DENSITY:
             break
         side += 2 * TRACK_PITCH * 10
@@ -288,7 +289,7 @@ def plan_top(netlist):
         east = slot >= 2
         inner = slot in (0, 3)
         row_y = north_y if row == 0 else south_y
-        pair_y = row_y + (tile_height - 2 * sram_height) / 2
+        pair_y = row_y + (tile_height - 2 * sram_height - SRAM_STACK_GAP) / 2
         if east:
             block_x = snap_down(core_right - block_width, TRACK_PITCH)
         else:
@@ -297,8 +298,11 @@ def plan_top(netlist):
         x = block_x if left else block_x + sram_width + SRAM_CHANNEL
         orientation = "MY" if left else "R0"
         link_low = row == 0
-        link_y = pair_y if link_low else pair_y + sram_height
-        scratch_y = pair_y + sram_height if link_low else pair_y
+        # The read data pins sit at the macros' corners, so abutted macros
+        # leave the router no legal way into them (M4 spacing)
+        upper_y = pair_y + sram_height + SRAM_STACK_GAP
+        link_y = pair_y if link_low else upper_y
+        scratch_y = upper_y if link_low else pair_y
         place(links[number], x, link_y, orientation)
         place(scratches[number], x, scratch_y, orientation)
 

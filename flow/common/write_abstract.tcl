@@ -46,5 +46,34 @@ set out_dir $::env(DWF_ABSTRACT_DIR)
 file mkdir $out_dir
 write_timing_model -scene $view_corner $out_dir/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
+  set lef $out_dir/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The bloated obstructions stop 1.1 um inside the outline at the east and
+  # north edges, and the top then routed long M2 and M3 wires along those
+  # strips (run 014, up to 980 ps of slew). Each obstruction is widened to
+  # the whole outline.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" \
+    [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set start [string first "\n  OBS\n" $text]
+  set stop [string first "\n  END\n" $text $start]
+  if {$start < 0 || $stop < 0} {
+    error "write_abstract: no obstruction section in $lef"
+  }
+  set obstructions [string range $text $start $stop]
+  set count [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obstructions $outline obstructions]
+  if {$count == 0} {
+    error "write_abstract: no obstruction rectangle in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [string replace $text $start $stop $obstructions]
+  close $handle
+  puts "write_abstract: $count obstructions widened to $outline"
 }

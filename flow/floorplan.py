@@ -25,6 +25,13 @@ SRAM_STACK_GAP = 2.016
 COLUMN_GAP = 4.08
 BANK_CHANNEL = 14.4
 BAND_MARGIN = 8.0
+
+# M8 straps of the top's grid (pdn.tcl): a VSS strap starts 2.28 um above
+# the die's origin and its VDD twin 3.2 um higher, each 1.6 um wide, and
+# the pair repeats every 12.5 um
+MESH_PITCH = 12.5
+MESH_PAIR_LOW = 2.28
+MESH_PAIR_HEIGHT = 4.8
 TOP_CELL_DENSITY = 0.50
 
 
@@ -319,7 +326,15 @@ def plan_top(netlist):
         else:
             x = side - west_start - (8 - number) * bank_pitch + BANK_CHANNEL
             place(bank, x, bank_y, "R0")
-    place(tables[0], (side - table_width) / 2, band_y + (band - table_height) / 2, "R0")
+
+    # The table is 6 um tall, less than the gap between M8 straps, so it
+    # is centred on a VSS and VDD pair near the band's middle, which its
+    # M5 straps then reach
+    pair = round((band_y + band / 2 - MESH_PAIR_LOW - MESH_PAIR_HEIGHT / 2) / MESH_PITCH)
+    table_y = MESH_PAIR_LOW + pair * MESH_PITCH + MESH_PAIR_HEIGHT / 2 - table_height / 2
+    if table_height < MESH_PAIR_HEIGHT:
+        sys.exit("floorplan: the coefficient table is too short to span a pair of M8 straps")
+    place(tables[0], (side - table_width) / 2, snap_down(table_y, TRACK_PITCH), "R0")
 
     # Top cells only in the band and the SRAM columns. The blockages go in
     # after macro placement, whose fit check would count them as full.

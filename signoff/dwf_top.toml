@@ -59,6 +59,23 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each raw reset enters only its domain's two-stage synchroniser"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.coef_request", "u_ring_node.ring_ready", "u_scheduler.coef_ack",
+          "u_scheduler.coef_dropped", "u_scheduler.packet_error", "u_scheduler.pass_active"]
+reason = "coefficient write request and acknowledge, the ring's ready flag and the scheduler's status flags, each into a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.coef_index", "u_ring_node.coef_data", "u_ring_node.coef_kind"]
+reason = "held coefficient write, loaded only while request and acknowledge are low and read by the core only while its synchronised request is high"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_in is read only in shift mode; in func mode scan_en holds each tile's scan multiplexers on their functional inputs"
+
 [[goal]]
 figure = "bench_tile_multipliers"
 min    = 4.0

@@ -7,8 +7,30 @@
 # with the tree marked built, so that every input and output delay takes its
 # -reference_pin, then repair setup and hold and legalise.
 
+# Names of the nets that a clock net hangs from through buffers only: a
+# clock gate, an inverter or a port ends the walk
+proc dwf_clock_sources {net} {
+  set names [list [$net getName]]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $names
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend names [$net getName]
+  }
+}
+
 # SRAMs taken off the tree (pre_cts.tcl) join the nearest leaf net that
-# clocks registers
+# clocks registers and hangs from their own clock through buffers only. A
+# leaf behind a clock gate would pass the SRAM only the gate's edges (run
+# 014 hung six spinor banks on write-buffer and ingress gates, and every
+# bench run failed on the final netlist).
 if {[info exists ::dwf_sram_clocks] && [llength $::dwf_sram_clocks] > 0} {
   set block [ord::get_db_block]
   set leaves {}
@@ -27,25 +49,32 @@ if {[info exists ::dwf_sram_clocks] && [llength $::dwf_sram_clocks] > 0} {
       }
     }
     if {$driver ne "" && $registers > 0} {
-      lappend leaves [list $net {*}[$driver getAvgXY]]
+      lappend leaves [list $net [dwf_clock_sources $net] {*}[$driver getAvgXY]]
     }
   }
   if {[llength $leaves] == 0} {
     utl::error FLW 923 "post_cts: no leaf clock net found for the SRAMs"
   }
   foreach entry $::dwf_sram_clocks {
-    set inst [$block findInst [lindex $entry 0]]
+    lassign $entry inst_name clock_name
+    set inst [$block findInst $inst_name]
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf net found leaf_x leaf_y
+      lassign $leaf net sources found leaf_x leaf_y
+      if {[lsearch -exact $sources $clock_name] < 0} {
+        continue
+      }
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
+    }
+    if {$best eq ""} {
+      utl::error FLW 925 "post_cts: no leaf net hangs from $clock_name through buffers only, for $inst_name"
     }
     $pin connect $best
     utl::info FLW 924 "post_cts: [$inst getName]/clk on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"

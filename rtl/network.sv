@@ -83,11 +83,14 @@ module network (
   // Crossbar output registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      net_valid <= 8'd0;
-    else
-      net_valid <= {8{read_valid_bank}};
+  // One valid register for each tile, beside its own crossbar output
+  for (genvar tile = 0; tile < 8; tile++) begin : g_valid
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        net_valid[tile] <= 1'b0;
+      else
+        net_valid[tile] <= read_valid_bank;
+    end
   end
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_crossbar

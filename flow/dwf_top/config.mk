@@ -32,7 +32,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc -booth
+# The ingress state machine keeps its encoding, so that its registers keep
+# the RTL's names
+export SYNTH_ARGS             = -noabc -booth -nofsm
 export SYNTH_MEMORY_MAX_BITS  = 8192
 
 # ----------------------------------------------------------------------------

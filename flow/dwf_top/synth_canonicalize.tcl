@@ -7,7 +7,14 @@
 setparam -unset MULTIPLIERS t:dwf_tile
 
 # The distribution registers (*_dist: the reset pairs and the network's
-# command registers) have equal inputs by design, one copy for each tile;
-# keep them so that synthesis does not merge the copies into one register
-# that would drive every tile across the die.
-setattr -set keep 1 w:*_dist %ci1 t:\$*dff* %i
+# command registers, and the network's valid bits) have equal inputs by
+# design, one copy for each tile; keep them so that synthesis does not merge
+# the copies into one register that would drive every tile across the die.
+# The ingress's paired link write flags are kept for the same reason that
+# the arrays below are mapped: sign-off's rtl check pairs registers by name.
+setattr -set keep 1 w:*_dist w:net_valid %u w:link_write_valid %u %ci1 t:\$*dff* %i
+
+# The ingress's slot and credit arrays become flip-flops here, one name per
+# element, before synthesis widens their memories and renames the rows
+memory_collect
+memory_map

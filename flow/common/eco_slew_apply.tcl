@@ -15,6 +15,19 @@ set block [ord::get_db_block]
 set ::eco_changed {}
 set ::eco_count 0
 
+remove_fillers
+
+# Only the new buffers may move in legalisation: a moved cell leaves its
+# wires behind, and the router then stops on pins without access (DRT-1231)
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+
 # One group: a new buffer at (x, y) um drives the listed load pins of net
 proc eco_slew_group {net_name pin_names x y buffer index} {
   set pins {}
@@ -34,6 +47,24 @@ proc eco_slew_group {net_name pin_names x y buffer index} {
 source $::env(RESULTS_DIR)/eco_slew_plan.tcl
 puts "eco_slew_apply: $::eco_count buffers on [dict size $::eco_changed] nets"
 
+# Signal wires of an instance are destroyed, so that the router connects
+# its pins again from scratch
+proc eco_release {inst kinds} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $kinds [$net getSigType]] < 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 if {$::eco_count > 0} {
   # The split nets lose their old wires, and every new net is routed
   foreach net_name [dict keys $::eco_changed] {
@@ -42,21 +73,71 @@ if {$::eco_count > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  remove_fillers
   detailed_placement
-  check_placement -verbose
-  filler_placement $::env(FILL_CELLS)
 
-  global_route -congestion_iterations 30 -verbose
+  # The new buffers are the only cells not held
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # A new buffer beside a routed cell can leave that cell's pins without
+  # access (DRT-1231, run 014), so the same-row neighbours are routed again
+  set reach [expr {[$block getDbUnitsPerMicron]}]
+  set released 0
+  foreach inst $held {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $rows [$box yMin]] {
+      lassign $span low high
+      if {[$box xMax] >= $low - $reach && [$box xMin] <= $high + $reach} {
+        incr released [eco_release $inst SIGNAL]
+        break
+      }
+    }
+  }
+  puts "eco_slew_apply: $released neighbour nets routed again"
+
+  global_route -end_incremental -congestion_iterations 30 -verbose
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
   if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+
+  # A pin that still has no access has its instance's nets, clock included,
+  # routed again on the next attempt
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$status} {
+      break
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco_slew_apply: detailed route failed: $message"
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_slew_apply: no instance for the pin $pin_name"
+    }
+    puts "eco_slew_apply: attempt $attempt stopped at $pin_name, [eco_release $inst {SIGNAL CLOCK}] nets routed again"
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   if {![design_is_routed]} {
     error "eco_slew_apply: the design has unrouted nets after the ECO"
   }
 }
+
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -53,6 +53,7 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 014 Top, balance at SS and FF           clock     -6.8   -        +2.2   -        -      -
 014 Top, global route                   global rt +5.0   0        +10.0  0        -      -
 014 Top, detailed route, 8 threads      route     -      -        -      -        8      -
+015 Top, routed, no ECO, sign-off       final     -137.2 -988     -27.7  -        8      -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

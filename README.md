@@ -18,17 +18,18 @@ scheduler and a control ring node on its own 100 MHz clock.
 
 **Status: not signed off.** The RTL, the reference model and the
 testbench are complete at full size and pass, with coverage in CI. The
-tile's `signoff run` on the layout that the committed flow builds (run 014:
-20% slew margin at global route, then an ECO that gives 489 cells on
-near-critical paths their SLVT twins without moving a wire) passes every
-check but the cell count, which stays open in `signoff/pending`: setup
-+15.3 ps and hold +6.3 ps in every mode and corner, no pin over the slew
-limit, LVS, equivalence, clocks and the rest (see the targets below for the
-groups and their figures). The top is built through its clock tree and
-global route on the final tile views, with every top register within the
-47 ps window of the mean at SS and at FF in the tree stage's estimate;
-its detailed route (run 014, 3 hours on 8 threads) ends with 8 M4 spacing violations at mirrored places near the west and east edges, and its GDS and sign-off run have not been done yet. Clock latency misses the specification. The open
-items are listed below.
+tile's `signoff run` on the layout that the committed flow builds (run 014)
+passes every check but the cell count, which stays open in
+`signoff/pending`. The top was routed, finished and taken through its
+first `signoff run` in run 015, which found five faults of the flow: the
+spinor banks clocked through clock gates, the tile's LEF obstructions short
+of its outline, the coefficient table off the power mesh, abutted link and
+scratch macros, and register names that synthesis changed. Each is fixed
+in the committed flow, and the top is being built again by `make signoff`
+from a clean clone; its sign-off verdict is not known yet. Clock latency
+misses the specification. The open items are listed below.
+
+![Finished top, run 015 (before the fixes of that run)](doc/images/dwf_top_final.png)
 
 ## Targets and results
 
@@ -49,7 +50,10 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top placed worst setup slack, SS | -47 ps or better | -43.2 ps (tile's placed views) | run 009 |
 | Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation | run 013, 20% slew margin |
 | Tile detailed route violations | 0 | 0 (780 mm of wire, 10 threads) | run 013, second layout |
-| Top detailed route violations | 0 | 8, M4 spacing, mirrored near the west and east edges (open) | run 014, 8 threads, 3 h |
+| Top detailed route violations | 0 | 8, M4 spacing where link and scratch macros abut (floorplan fixed, rebuild pending) | run 014, 8 threads, 3 h; run 015 |
+| Top `signoff run`, every mode and corner | SIGNOFF PASS | not reached: run 015 failed grid, crossings, electrical, slack, gatesim, macros, clocks, equiv, rtl, lvs and routing, each traced to a flow fault now fixed or listed below; drc stopped after 141 of 872 windows | run 015 |
+| Top setup and hold, extracted, SS and FF | 0 or better | -137.2 ps setup (inner tiles' scratch buses), -27.7 ps hold at FF (ingress data ports), before the fixes | run 015, top sign-off |
+| Top slew | 0.32 ns | 254 pins over at SS, worst 1.677 ns, on the inner tiles' buses, before the fixes | run 015, top sign-off |
 | Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (drc, lvs, slack, electrical, gatesim, ir, mutants 29 of 30 and the rest); the cell count open | run 014, `runs/signoff.csv` |
 | Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.3 ps setup (SS), +6.3 ps hold (FF); -11.9 ps before the ECO | run 014, tile sign-off |
 | Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF | run 014, tile sign-off (electrical) |
@@ -61,15 +65,15 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Clock skew across the block, SS | 100 ps | 73 ps among the top's registers (SS), 73 ps (FF), from the tree stage's estimate; flat figure below | run 014, clock-tree stage |
 | Top setup and hold after the tree, SS and FF | 0 or better | -6.8 ps setup (scheduler), +2.2 ps hold; top registers -35 to +39 ps of the mean at SS, -36 to +38 ps at FF | run 014, final tile views |
 | Top setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow | run 014, final tile views |
-| SLVT share, by cell count | 32% or less | tile 8.0% finished, top 6.3% after the tree | run 012, `scripts/vt_share.py` |
-| Top channels | 12 um or less | 10.06 to 10.10 um between tiles, 4.06 um tile to SRAM block | run 012, `scripts/layout_figures.py` on the top after the tree |
+| SLVT share, by cell count | 32% or less | tile 8.3%, top 6.6%, both finished | run 015, `make check-vt` |
+| Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.056 to 4.064 um tile to SRAM block | run 015, `make check-layout` on the finished top |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 
-Not measured yet, because the top is not routed: the top's detailed
-routing, DRC, LVS, drop, power and extracted timing, the block-wide clock
-latency and skew from flat timing, the 64 bank-to-tile slacks and the scan
-shift through the top's final netlist. The scripts for the last three are
-in place (`make checks`, `make scan-sim`).
+Not measured yet on a top without the faults of run 015: its DRC, LVS,
+drop, power and extracted timing, the block-wide clock latency and skew
+from flat timing, the 64 bank-to-tile slacks and the scan shift through
+the top's final netlist. The scripts for the last three are in place
+(`make checks`, `make scan-sim`).
 
 ## Open items
 
@@ -83,19 +87,27 @@ in place (`make checks`, `make scan-sim`).
   against 595 ps. The die is 653 um on a side and the shortest clock path
   to the farthest tile pin about 990 um, so the 330 ps allowed from the pin
   to a tile's clock pin cannot be met on this floorplan.
-* The top's clock balance (`flow/dwf_top/clock_balance.tcl`) now weighs the
-  slow and the fast corner: every top register lies within 47 ps of the
-  mean at both in the tree stage's estimate (run 014). The figure that
-  sign-off reads on the routed top is not known yet.
-* The top's stages from the clock tree on ran, in run 014, on the views of
-  the tile's first ECO database, which equal the final views byte for
-  byte; the flow's keys follow the tile's stage chain, so `make` builds the
-  top again from its clock tree.
+* The top's clock balance weighs the slow and the fast corner, and every
+  top register lay within 47 ps of the mean at both in the tree stage's
+  estimate (run 014); on the routed top sign-off read 66.5 ps at SS on the
+  seq_start sample register, and 23 network register clock pins over the
+  60 ps clock slew limit at TT (run 015). Hold at FF on the ingress data
+  ports missed by 27.7 ps after routing (+10.0 ps at global route). These
+  are to be judged again on the rebuilt top.
+* The slew ECO's apply step (`flow/common/eco_slew_apply.tcl`) got past
+  the pin that had stopped it (DRT-1231), but its routing of the whole top
+  was slow (20% of the first pass in 50 minutes) and was not run to the
+  end; with the tile's obstructions fixed it may have few nets or none.
+* The top's drc group drew 872 windows and ran about 2 windows a minute
+  (run 015); its verdict is not known.
 * Mutants over all modules at the top: 23 of 30 caught. None of the seven
   survivors can change a port (runs/mutants.rst). The tile's draw catches
   29 of 30.
-* Not yet run: the cause of the top's 8 M4 spacing violations after detailed route; the top's ECO, GDS and `signoff run`; the project's flat timing, bank-to-tile slacks, per-tile latency and skew, SLVT share and channel scripts on the final top; the top's scan shift; `make signoff` from a clean
-  checkout. RTL freeze is not declared.
+* Not yet run: the rebuilt top's `signoff run`, flat timing, bank-to-tile
+  slacks, per-tile latency and skew and scan shift; `make signoff` from a
+  clean checkout to its end (started, see run 015). RTL freeze is not
+  declared: run 015 called for one RTL change (one network valid register
+  per tile), and the rebuilt top has not yet been signed off.
 
 ## Layout of the repository
 

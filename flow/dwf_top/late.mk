@@ -51,9 +51,11 @@ export DWF_OTHER_CLOCK_NETS   = ring_clk
 export DWF_SRAM_MASTERS       = fakeram_256x128 fakeram7_64x28
 export DWF_TREE_SRAM_MASTERS  = fakeram_256x64
 # Useful skew on those SRAMs (clock_balance.tcl): at most this many ps at SS,
-# keeping this much hold on their inputs at FF
+# keeping this much hold on their inputs at FF. Run 015 lost up to 52 ps of
+# that hold between the tree's estimate and the routed top (47 write data
+# and address pins under 0 at FF, worst -21.6 ps).
 export DWF_SRAM_SKEW_MAX      = 60
-export DWF_SRAM_SKEW_HOLD     = 30
+export DWF_SRAM_SKEW_HOLD     = 60
 
 # The GDS takes the finished tile's own; the kit's fakeram macros ship no
 # layout, so the merge lets them stay empty

@@ -97,13 +97,16 @@ xprop-sim:
 # Full sign-off: both levels to GDS from a clean checkout, then every check
 # ----------------------------------------------------------------------------
 # The top is built on the finished tile's views. Every step runs, and the
-# target fails at the end if any did.
+# target fails at the end if any did. The top's drc runs the deck on several
+# hundred windows at about 0.7 a minute each (run 015), so sign-off gets
+# more jobs than the flow's threads.
+SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) tile-finish tile-final-image NUM_CORES=8 TILE_VIEWS_FROM=6_final
 	$(MAKE) top-finish top-final-image NUM_CORES=4 TILE_VIEWS_FROM=6_final
 	@status=0; \
-	$(SIGNOFF) run signoff/dwf_tile.toml --record || status=1; \
-	$(SIGNOFF) run signoff/dwf_top.toml --record || status=1; \
+	$(SIGNOFF) run signoff/dwf_tile.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dwf_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks NUM_CORES=4 || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \

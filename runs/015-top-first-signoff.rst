@@ -131,12 +131,22 @@ The tile's obstructions that ``macros`` reports differ from the LEF file
 because the top's database took the tile's LEF at its floorplan, from an
 earlier abstract; the rebuilt top takes the final one.
 
-Still open after these fixes, to be judged on the rebuilt top: the top's
-drc verdict and its run time, hold at FF
-on the ingress data ports (-27.7 ps, 153 endpoints, +10.0 ps at global
-route), the port skew of the seq_start sample register (66.5 ps at SS),
-the clock slew at TT on 23 network register clock pins (107.5 ps against
-60 ps), and the ECO's run time.
+Hold at FF missed on 89 ingress port paths (-27.7 ps, where global route
+had left +10.0 ps) and on 47 write data and address pins of the link SRAMs
+(-21.6 ps, where the useful skew step had kept 30 ps in the tree's
+estimate). The ingress registers came up to 87 ps after the SDC's
+reference register once routed. The flow SDC now repairs ingress hold as if
+the registers sat at the late edge of sign-off's 47 ps window (minimum
+input delay -47 ps in the flow only), and the skew step keeps 60 ps of
+hold at FF.
+
+Still open, to be judged on the rebuilt top: the top's drc verdict and its
+run time (``make signoff`` now gives sign-off 8 jobs); the port skew of
+the seq_start sample register (66.5 ps at SS); the clock slew over 60 ps
+on 23 to 30 register clock pins (about 110 ps at every corner), on cloned
+gate branches whose registers spread over up to 115 um
+(``u_network.g_bank_word[5]``) or behind long nets upstream
+(``u_scheduler.current_descriptor``); and the ECO's run time.
 
 Own checks on this top
 ======================
@@ -150,6 +160,9 @@ faults the rebuilt top removes.
 Clean rebuild
 =============
 
-``make signoff`` was started from a clean clone in its own folder, and
-restarted twice on the commits above; the content keys kept its finished
-stages.
+``make signoff`` was started from a clean clone in its own folder and
+restarted on each of the commits above; the content keys kept its finished
+stages (the tile's synthesis, floorplan, placement, tree and global
+route). Its tile detailed route, on 10 threads, was killed by the kernel
+for memory after 60 minutes (43.6 GB peak, with other runs on the
+machine), and was started again alone.

@@ -90,10 +90,13 @@ the top's final netlist. The scripts for the last three are in place
 * The top's clock balance weighs the slow and the fast corner, and every
   top register lay within 47 ps of the mean at both in the tree stage's
   estimate (run 014); on the routed top sign-off read 66.5 ps at SS on the
-  seq_start sample register, and 23 network register clock pins over the
-  60 ps clock slew limit at TT (run 015). Hold at FF on the ingress data
-  ports missed by 27.7 ps after routing (+10.0 ps at global route). These
-  are to be judged again on the rebuilt top.
+  seq_start sample register, and 23 register clock pins over the 60 ps
+  clock slew limit at TT (about 110 ps, on cloned gate branches whose
+  registers spread over up to 115 um), neither of which the flow yet
+  repairs (run 015). Hold at FF on the ingress data ports and the link
+  SRAMs' write side missed by up to 27.7 ps after routing; the flow now
+  keeps more hold margin there. These are to be judged again on the
+  rebuilt top.
 * The slew ECO's apply step (`flow/common/eco_slew_apply.tcl`) got past
   the pin that had stopped it (DRT-1231), but its routing of the whole top
   was slow (20% of the first pass in 50 minutes) and was not run to the

@@ -336,15 +336,21 @@ def plan_top(netlist):
         sys.exit("floorplan: the coefficient table is too short to span a pair of M8 straps")
     place(tables[0], (side - table_width) / 2, snap_down(table_y, TRACK_PITCH), "R0")
 
-    # Top cells only in the band and the SRAM columns. The blockages go in
-    # after macro placement, whose fit check would count them as full.
-    blockages = ["# placement blockages over the tile rows and their channels"]
+    # No top cell over a tile or within its halo; the channels between the
+    # tiles keep their rows, so that the buffers of nets that cross a tile
+    # can stand beside its pins. With one blockage over each whole tile row,
+    # channels included, such buffers were moved to the ends of the row:
+    # single wires of 300 to 560 um, 170 pins over the slew limit at the
+    # global route (run 017). The blockages go in after macro placement,
+    # whose fit check would count them as full.
+    blockages = ["# placement blockages over the tiles and their halos"]
     dbu = netlist.dbu
-    row_x0 = first_x - MACRO_HALO
-    row_x1 = first_x + 3 * (tile_width + TILE_CHANNEL) + tile_width + MACRO_HALO
-    for low, high in ((0.0, south_y + tile_height + MACRO_HALO), (north_y - MACRO_HALO, side)):
-        box = [round(value * dbu) for value in (row_x0, low, row_x1, high)]
-        blockages.append(f"odb::dbBlockage_create [ord::get_db_block] {box[0]} {box[1]} {box[2]} {box[3]}")
+    for slot in range(4):
+        x0 = first_x + slot * (tile_width + TILE_CHANNEL) - MACRO_HALO
+        x1 = x0 + tile_width + 2 * MACRO_HALO
+        for low, high in ((0.0, south_y + tile_height + MACRO_HALO), (north_y - MACRO_HALO, side)):
+            box = [round(value * dbu) for value in (x0, low, x1, high)]
+            blockages.append(f"odb::dbBlockage_create [ord::get_db_block] {box[0]} {box[1]} {box[2]} {box[3]}")
 
     # Pins: the south ones in the west column, where their buffers can stand,
     # ingress west and egress east

@@ -283,7 +283,7 @@ def check_macros(report, targets, settings, block):
     report.item("tile channels", len(rows) == 2 and gaps and max(gaps) <= targets["tile_channel"],
                 f"{len(rows)} rows, channels {min(gaps, default=0):.2f} to {max(gaps, default=0):.2f} um")
 
-    # Keep-out: no row within the halo of a macro, and no top cell over a tile row
+    # Keep-out: no row within the halo of a macro, and no top cell over a tile
     halo = targets["macro_halo"] * block.getDbUnitsPerMicron()
     crowded = 0
     for row in block.getRows():
@@ -296,20 +296,17 @@ def check_macros(report, targets, settings, block):
     report.item("macro halos", crowded == 0, f"{crowded} rows inside a {targets['macro_halo']} um halo")
 
     intruders = []
-    row_boxes = []
-    for boxes in rows.values():
-        row_boxes.append((boxes[0].xMin(), min(box.yMin() for box in boxes),
-                          boxes[-1].xMax(), max(box.yMax() for box in boxes)))
+    tile_boxes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in (tile.getBBox() for tile in tiles)]
     for inst in block.getInsts():
         if inst.getMaster().getType() != "CORE" or not inst.isPlaced():
             continue
-        x, y = inst.getLocation()
-        for x0, y0, x1, y1 in row_boxes:
-            if x0 <= x < x1 and y0 <= y < y1:
+        box = inst.getBBox()
+        for x0, y0, x1, y1 in tile_boxes:
+            if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
                 intruders.append(inst.getName())
     blockages = len(list(block.getBlockages()))
-    report.item("tile row keep-out", not intruders and blockages >= 2,
-                f"{blockages} placement blockages, {len(intruders)} cells in the tile rows")
+    report.item("tile keep-out", not intruders and blockages >= len(tiles),
+                f"{blockages} placement blockages, {len(intruders)} cells over the tiles")
 
 
 def check_core_keepout(report, block):

@@ -1,10 +1,11 @@
 # ============================================================================
-# evacuate_blockages.tcl  Repair buffers off the tile rows before legalising
+# evacuate_blockages.tcl  Repair buffers off the tiles before legalising
 # ============================================================================
 
-# Repair buffers the nets that cross a tile, and some buffers land over the
-# tile rows, where no site is free. Each is moved to the nearest edge of its
-# blockage that lies in the core, so that legalisation stays local.
+# Repair buffers the nets that cross a tile, and some buffers land over a
+# tile, where no site is free. Each is moved to the nearest edge of its
+# blockage (the tile and its halo) that lies in the core: a channel beside
+# the tile, a column or the band, so that legalisation stays local.
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -46,4 +47,4 @@ foreach inst [$block getInsts] {
     break
   }
 }
-utl::info FLW 921 "evacuate_blockages: $moved cells moved off the tile rows"
+utl::info FLW 921 "evacuate_blockages: $moved cells moved off the tiles"

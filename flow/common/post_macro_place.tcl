@@ -4,8 +4,8 @@
 
 source $::env(OBJECTS_DIR)/floorplan/blockages.tcl
 
-# Rows under a blockage are cut as well, so that no tap or endcap is put in
-# a channel between tiles and legalisation sees no row there
+# Rows under a blockage are cut as well, so that no tap or endcap is put
+# over a tile and legalisation sees no row there
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

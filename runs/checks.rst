@@ -57,3 +57,23 @@ eight tile instances had no master to be sized or classed by.
     FAIL  utilisation                 no result   tile database holds dwf_top
     FAIL  channels                    no result   top database holds 0 tiles, expected 8
     LAYOUT FIGURES FAIL (2 missed)
+
+4. Floorplan check, tile keep-out
+=================================
+
+The keep-out item of ``check_floorplan.py`` was changed in run 017 to look
+for top cells over each tile, now that the channels between the tiles hold
+rows. It was given the top's placement of run 017 with one repair buffer
+(``place25452``) moved by a scratch script onto tile 5, at (250, 100) um;
+the other items read the unchanged databases.
+
+::
+
+    $ openroad -python -exit -threads 1 scripts/check_floorplan.py --config flow/dwf_top/config.mk \
+        --results build/flow/dwf_top/results/asap7/dwf_top/base --placed-db 3_place_bad.odb
+    PASS  core keep-out                core 1.08 um inside the die, 0 cells outside it
+    FAIL  tile keep-out                8 placement blockages, 1 cells over the tiles
+    FLOORPLAN CHECK FAIL (1 missed)
+
+The exit status was 1. On the unchanged placement the same item passes
+(8 placement blockages, 0 cells over the tiles).

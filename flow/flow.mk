@@ -19,8 +19,12 @@ ROUTE_CORES ?= 10
 # The top's detailed route needs far less memory (19.5 GB at 8 threads, run
 # 014) and runs on 12 threads; results repeat only at one thread count
 TOP_ROUTE_CORES ?= 12
-# The ECO's incremental route, at a fixed count so that it repeats exactly
+# The ECO's incremental route, at a fixed count so that it repeats exactly.
+# On the top its first routing pass goes over the whole layout: 10% of it
+# in 13 minutes on 4 threads (run 017), so the top's apply step runs on the
+# route's 12 threads
 ECO_CORES ?= 4
+TOP_ECO_CORES ?= 12
 PYTHON    ?= python3
 
 # Yosys abc hangs with a long TMPDIR
@@ -227,7 +231,7 @@ $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY)): $(call stamp,dwf_top,grt,$(TOP_GRT
 top-eco: $(call stamp,dwf_top,eco,$(TOP_ECO_KEY))
 $(call stamp,dwf_top,eco,$(TOP_ECO_KEY)): $(call stamp,dwf_top,route,$(TOP_ROUTE_KEY))
 	$(call stage,dwf_top,eco,( $(call eco,dwf_top,$(DWF_ROOT)/flow/common/eco_slew.tcl) && \
-	  $(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' NUM_CORES=$(ECO_CORES) run \
+	  $(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' NUM_CORES=$(TOP_ECO_CORES) run \
 	    RUN_SCRIPT=$(DWF_ROOT)/flow/common/eco_slew_apply.tcl RUN_LOG_NAME_STEM=eco_apply ))
 
 top-finish: $(call stamp,dwf_top,finish,$(TOP_FINISH_KEY))

@@ -44,6 +44,33 @@ proc eco_slew_group {net_name pin_names x y buffer index} {
   incr ::eco_count
 }
 
+# One chain: buffers at the listed points (um, from the driver to the
+# load) on a single-load net, inserted from the load back. insert_buffer
+# gives each buffer a name of its own and returns it; its input is the
+# next insert's load.
+proc eco_slew_chain {net_name load_name stations buffer index} {
+  set load [get_pins $load_name]
+  if {$load eq ""} {
+    error "eco_slew_apply: no pin $load_name"
+  }
+  set step 0
+  foreach station [lreverse $stations] {
+    incr step
+    set inst [insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $load] -load_pins [list $load] \
+      -location $station -buffer_name eco_chain_buf_${index}_$step -net_name eco_chain_net_${index}_$step]
+    set load [get_pins -of_objects $inst -filter "direction==input"]
+    if {[llength $load] != 1} {
+      error "eco_slew_apply: chain $index has no input pin at its buffer $step"
+    }
+    incr ::eco_count
+  }
+  dict set ::eco_changed $net_name 1
+}
+
+# A single load pin is placed by the legaliser as it is inserted, whose
+# grid a first legalisation builds (every cell is held here)
+detailed_placement
+
 source $::env(RESULTS_DIR)/eco_slew_plan.tcl
 puts "eco_slew_apply: $::eco_count buffers on [dict size $::eco_changed] nets"
 

@@ -60,6 +60,11 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 016 Top, global route, clocks M4-M7     global rt -5.2   -        -41.7* 0        -      -
 016 Top, clean clone, port step fixed   global rt -10.5  -        -30.5* 0        -      -
 016 Top, detailed route, 12 threads     route     -      -        -      -        0      -
+017 Tile, clean clone, sign-off         final     +15.3  0        +6.3   -        -      20,107
+017 Top, old floorplan, global rt       global rt -12.0  -        -30.2* 0        -      -
+017 Top, old floorplan, routed          route     -      -        -      -        0      -
+017 Top, channels open, tree            clock     -2.2   -        -31.4* -        -      -
+017 Top, channels open, global rt       global rt -39.8  -        +7.2*  0        -      -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

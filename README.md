@@ -10,7 +10,7 @@ hardened tile (`dwf_tile`) and a top (`dwf_top`) with 25 SRAM macros, the
 8 x 8 network of 128-bit words, the ingress and egress feeders, the
 scheduler and a control ring node on its own 100 MHz clock.
 
-![Placed top](doc/images/dwf_top_place.png)
+![Placed top, run 017: buffers (orange) in the channels between the tiles](doc/images/dwf_top_place.png)
 
 ![Placed tile](doc/images/dwf_tile_place.png)
 
@@ -18,20 +18,21 @@ scheduler and a control ring node on its own 100 MHz clock.
 
 **Status: not signed off.** The RTL, the reference model and the
 testbench are complete at full size and pass, with coverage in CI. The
-tile's `signoff run` on the layout that the committed flow builds (run 014)
-passes every check but the cell count, which stays open in
-`signoff/pending`. The top was routed, finished and taken through its
-first `signoff run` in run 015, which found five faults of the flow: the
-spinor banks clocked through clock gates, the tile's LEF obstructions short
-of its outline, the coefficient table off the power mesh, abutted link and
-scratch macros, and register names that synthesis changed. Each is fixed
-in the committed flow. In run 016 the top was built again on that flow,
-with its clock nets kept on M4 to M7 and wide clock leaves split, and its
-detailed route ended with no violation, but its extraction showed 779 pins
-over the slew limit on long unbuffered nets; `make signoff` from a clean clone
-rebuilt the tile byte for byte and the top through its global route. The
-rebuilt top has not been finished and signed off yet. Clock latency misses
-the specification. The open items are listed below.
+tile's `signoff run` on the layout that the committed flow builds passes
+every check but the cell count, which stays open in `signoff/pending`
+(run 014, and again from the clean clone in run 017 with the same
+figures). The top was routed, finished and taken through its first
+`signoff run` in run 015, which found five faults of the flow, each fixed
+since. Run 016 rebuilt the top to a clean detailed route, but its
+extraction showed 779 pins over the slew limit; run 017 traced them to the
+floorplan: one placement blockage over each whole tile row, channels
+included, sent the buffers of every net that crosses a tile to the ends of
+the row. Each tile now has its own blockage and the channels between tiles
+hold rows; on the rebuilt top the global route ends with 15 pins over the
+limit instead of 170, hold met against the flow's ingress margin, and
+setup at -39.8 ps on the `egress_ready` paths. That top has not been
+routed, finished and signed off yet. Clock latency misses the
+specification. The open items are listed below.
 
 ![Finished top, run 015 (before the fixes of that run)](doc/images/dwf_top_final.png)
 
@@ -58,17 +59,18 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top `signoff run`, every mode and corner | SIGNOFF PASS | not reached: run 015 failed grid, crossings, electrical, slack, gatesim, macros, clocks, equiv, rtl, lvs and routing, each traced to a flow fault now fixed or listed below; drc stopped after 141 of 872 windows | run 015 |
 | Top setup and hold, extracted, SS and FF | 0 or better | -137.2 ps setup (inner tiles' scratch buses), -27.7 ps hold at FF (ingress data ports), before the fixes | run 015, top sign-off |
 | Top slew | 0.32 ns | 254 pins over at SS, worst 1.677 ns, on the inner tiles' buses, before the fixes | run 015, top sign-off |
-| Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (drc, lvs, slack, electrical, gatesim, ir, mutants 29 of 30 and the rest); the cell count open | run 014, `runs/signoff.csv` |
+| Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (drc, lvs, slack, electrical, gatesim, ir, mutants 29 of 30 and the rest); the cell count open. From the clean clone: the same figures, 24 passed (lock not applicable there), 56 min on 6 jobs | run 014, run 017, `runs/signoff.csv` |
 | Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.3 ps setup (SS), +6.3 ps hold (FF); -11.9 ps before the ECO | run 014, tile sign-off |
 | Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF | run 014, tile sign-off (electrical) |
-| Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s) | run 014, `make scan-sim-tile` |
+| Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s; 386 s from the clean clone) | run 014, run 017, `make scan-sim-tile` |
 | Tile setup and hold after the tree, SS and FF | 0 or better | +5.1 ps setup, +9.9 ps hold | run 010 |
 | Tile clock latency, SS | 265 ps inside the tile | 244 to 299 ps in the final view (open) | run 014, `6_final` views |
 | Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 817 to 834 ps, top registers about 737 to 831 ps (open) | run 016, clock-tree stage's estimate |
 | Clock skew across the block, SS | 100 ps | 94 ps among the top's registers (SS, -42.1 to +51.4 ps of the mean), 76 ps (FF), from the tree stage's estimate; flat figure not measured | run 016, clock-tree stage |
-| Top setup and hold after the tree, SS and FF | 0 or better | -5.9 ps setup; hold -37.7 ps against the flow's -47 ps ingress input delay (about +9 ps against the specification's 0) | run 016, final tile views |
-| Top setup and hold at global route, SS and FF | 0 or better | -5.2 ps setup (a scratch SRAM's write data), hold -41.7 ps against the flow's -47 ps ingress input delay; no overflow, clock nets on M4 to M7 | run 016, final tile views |
+| Top setup and hold after the tree, SS and FF | 0 or better | -2.2 ps setup; hold -31.4 ps against the flow's -47 ps ingress input delay (run 016: -5.9 and -37.7) | run 017, channels open |
+| Top setup and hold at global route, SS and FF | 0 or better | -39.8 ps setup (`egress_ready` paths), hold +7.2 ps even against the flow's -47 ps ingress input delay; no overflow (run 016: -5.2 and -41.7) | run 017, channels open, timing session on `5_1_grt.odb` |
+| Top slew at global route | 0.32 ns | 15 pins over, worst 2.14 ns on the unbuffered `test_mode` net; 170 pins, worst 3.13 ns, on the old floorplan | run 017, same session |
 | SLVT share, by cell count | 32% or less | tile 8.3%, top 6.6%, both finished | run 015, `make check-vt` |
 | Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.056 to 4.064 um tile to SRAM block | run 015, `make check-layout` on the finished top |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
@@ -97,35 +99,40 @@ the top's final netlist. The scripts for the last three are in place
   nets on M4 to M7 in the global route, splits leaf nets wider than 50 um,
   buffers clock nets over 100 um and chooses the pin-corner chain against
   the routed mean; a top routed with these changes had not been extracted
-  and signed off at the end of run 016 (see its record).
-* Slew on the routed top of run 016: an extraction found 779 pins over
-  the 320 ps limit, worst 3.75 ns on a 960 um scan net from the southwest
-  corner to tile 3 with one driver and no buffer; functional nets into the
-  tiles are among them. The tile's Liberty views give its inputs no slew
-  limit and neither SDC sets one, so the flow's repair did not buffer nets
-  into the tiles. The tile's views now carry the kit cells' 320 ps
-  default limit; the top has not been rebuilt with them yet.
-* Hold at the ingress registers: they come about 42 ps after the mean
-  clock arrival, and the flow's -47 ps ingress input delay (run 015) leaves
-  hold repair stopped at -30 to -42 ps in the flow's own terms (about +5 to
-  +17 ps against the specification's minimum delay of 0), after 50 minutes
-  of repair at global route. Sign-off's figure on a routed top is not known
-  yet.
-* The slew ECO's apply step (`flow/common/eco_slew_apply.tcl`) got past
-  the pin that had stopped it (DRT-1231), but its routing of the whole top
-  was slow (20% of the first pass in 50 minutes) and was not run to the
-  end; with the tile's obstructions fixed it may have few nets or none.
+  and signed off at the end of run 016 (see its record). The tree of run
+  017 left the registers behind one network clock gate clone up to
+  +111.4 ps from the mean at SS (none of them port registers).
+* Slew at the top: the tile views' 320 ps limit (run 016) and one
+  blockage for each tile, with rows in the channels between tiles (run
+  017), took the global route's count of pins over the limit from 170 to
+  15. Six of the 15 lie on `test_mode`: its pin at the die's south edge
+  drives one gate in the band 520 um away with no buffer (2.14 ns), since
+  the flow's SDC holds the port by case analysis and neither port
+  buffering nor repair touches it. The other nine are between 324 and
+  431 ps. The routed figure is not known yet.
+* Setup at the top's global route: -39.8 ps on the `egress_ready` input
+  paths into the egress data registers' enables (run 017); not traced
+  further yet.
+* Hold at the ingress registers: with the channels open the global
+  route's hold repair met the flow's -47 ps ingress input delay (+7.2 ps,
+  run 017), where it had stopped at -30 to -42 ps. Sign-off's figure on a
+  routed top is not known yet.
+* The slew ECO on the whole top: its first routing pass covers the whole
+  layout (10% in 13 minutes on 4 threads, run 017), so the top's apply
+  step now runs on 12 threads; its whole run time is not known. It now
+  also gives single-load nets of 100 um or more a chain of buffers (tried
+  on a copy of a routed top up to its routing, run 017); shorter
+  single-load nets over the limit are left.
 * The top's drc group drew 872 windows and ran about 2 windows a minute
   (run 015); its verdict is not known.
 * Mutants over all modules at the top: 23 of 30 caught. None of the seven
   survivors can change a port (runs/mutants.rst). The tile's draw catches
   29 of 30.
-* Not yet run: the rebuilt top's `signoff run`, flat timing, bank-to-tile
-  slacks, per-tile latency and skew and scan shift; `make signoff` from a
-  clean checkout to its end. The clean clone's run has rebuilt the tile
-  byte for byte as run 014's and the top through its global route (run
-  016); its top route, ECO, finish and sign-off are next. RTL freeze is not
-  declared: the rebuilt top has not yet been signed off.
+* Not yet run: the detailed route, ECO, finish and `signoff run` of the
+  top on the new floorplan (its global route is done, run 017), flat
+  timing, bank-to-tile slacks, per-tile latency and skew and the top's
+  scan shift; `make signoff` from a clean checkout to its end in one run.
+  RTL freeze is not declared: the rebuilt top has not yet been signed off.
 
 ## Layout of the repository
 

@@ -44,7 +44,7 @@ Setup after repair -10.3 ps (``g_tile[1].u_scratch.u_macro/wd_in[56]``);
 hold repair ran 59 minutes and stopped at -30.5 ps against the flow's
 margin.
 
-A timing session on the stage's ``5_1_grt.odb`` with the global route's
+An OpenROAD timing run on the stage's ``5_1_grt.odb`` with the global route's
 estimate (run by hand, not part of the flow) then found:
 
 ::
@@ -138,7 +138,7 @@ floorplan it had stopped at -30.5 ps after an hour; the ingress paths now
 hold against the flow's -47 ps minimum input delay too. Setup repair stopped at
 -39.2 ps on ``u_egress_port.egress_data[36]``.
 
-The same timing session as above, on this ``5_1_grt.odb``:
+The same timing run as above, on this ``5_1_grt.odb``:
 
 ::
 

@@ -69,8 +69,8 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 817 to 834 ps, top registers about 737 to 831 ps (open) | run 016, clock-tree stage's estimate |
 | Clock skew across the block, SS | 100 ps | 94 ps among the top's registers (SS, -42.1 to +51.4 ps of the mean), 76 ps (FF), from the tree stage's estimate; flat figure not measured | run 016, clock-tree stage |
 | Top setup and hold after the tree, SS and FF | 0 or better | -2.2 ps setup; hold -31.4 ps against the flow's -47 ps ingress input delay (run 016: -5.9 and -37.7) | run 017, channels open |
-| Top setup and hold at global route, SS and FF | 0 or better | -39.8 ps setup (`egress_ready` paths), hold +7.2 ps even against the flow's -47 ps ingress input delay; no overflow (run 016: -5.2 and -41.7) | run 017, channels open, timing session on `5_1_grt.odb` |
-| Top slew at global route | 0.32 ns | 15 pins over, worst 2.14 ns on the unbuffered `test_mode` net; 170 pins, worst 3.13 ns, on the old floorplan | run 017, same session |
+| Top setup and hold at global route, SS and FF | 0 or better | -39.8 ps setup (`egress_ready` paths), hold +7.2 ps even against the flow's -47 ps ingress input delay; no overflow (run 016: -5.2 and -41.7) | run 017, channels open, an OpenROAD timing run on `5_1_grt.odb` |
+| Top slew at global route | 0.32 ns | 15 pins over, worst 2.14 ns on the unbuffered `test_mode` net; 170 pins, worst 3.13 ns, on the old floorplan | run 017, same timing run |
 | SLVT share, by cell count | 32% or less | tile 8.3%, top 6.6%, both finished | run 015, `make check-vt` |
 | Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.056 to 4.064 um tile to SRAM block | run 015, `make check-layout` on the finished top |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |

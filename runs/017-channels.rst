@@ -196,7 +196,12 @@ its 4 buffers to its gate. The routing of the chains has not been run.
 
 The clean clone's own ECO (the scripts before this change, 36 buffers on
 22 nets) spent 13 minutes on the first 10% of its first routing pass on 4
-threads: that pass goes over the whole top. The top's apply step now runs
+threads: that pass goes over the whole top. At 30%, after 24 minutes, the
+router stopped on a pin that the ECO had not touched (DRT-1231,
+``g_bank[0].u_write_buffer.tail_data[35]$_DFF_P_/SE`` without an access
+point); the apply script routed that cell's 5 nets again and started the
+pass anew, which had reached 10% after 8 minutes when this record was
+written. The top's apply step now runs
 on the route's 12 threads (``TOP_ECO_CORES``).
 
 Still open

@@ -96,16 +96,27 @@ xprop-sim:
 # ----------------------------------------------------------------------------
 # Full sign-off: both levels to GDS from a clean checkout, then every check
 # ----------------------------------------------------------------------------
-# The top is built on the finished tile's views. Every step runs, and the
-# target fails at the end if any did. The top's drc runs the deck on several
-# hundred windows at about 0.7 a minute each (run 015), so sign-off gets
-# more jobs than the flow's threads.
-SIGNOFF_JOBS ?= 8
+# The top's netlist and placement need only the tile's outline and pins,
+# which its placement fixes, so they are built on the placed tile's views
+# beside the tile's later stages; the top's clock tree and everything after
+# it are built on the finished tile's views, beside the tile's sign-off.
+# Every step runs, and the target fails at the end if any did. The top's drc
+# runs the deck on several hundred windows at about 0.7 a minute each (run
+# 015), so its sign-off gets more jobs than the flow's threads; the tile's,
+# beside the top's flow, gets what the top's 12 routing threads leave.
+SIGNOFF_JOBS      ?= 8
+TILE_SIGNOFF_JOBS ?= 3
 signoff:
-	$(MAKE) tile-finish tile-final-image NUM_CORES=8 TILE_VIEWS_FROM=6_final
-	$(MAKE) top-finish top-final-image NUM_CORES=4 TILE_VIEWS_FROM=6_final
+	$(MAKE) tile-place NUM_CORES=8
 	@status=0; \
-	$(SIGNOFF) run signoff/dwf_tile.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) top-place top-image NUM_CORES=4 & top=$$!; \
+	$(MAKE) tile-finish tile-final-image NUM_CORES=8 TILE_VIEWS_FROM=6_final || status=1; \
+	wait $$top || status=1; \
+	test $$status = 0 || exit 1; \
+	$(MAKE) tile-abstract NUM_CORES=8 TILE_VIEWS_FROM=6_final || exit 1; \
+	$(SIGNOFF) run signoff/dwf_tile.toml --record -j $(TILE_SIGNOFF_JOBS) & tile=$$!; \
+	$(MAKE) top-finish top-final-image NUM_CORES=4 TILE_VIEWS_FROM=6_final || status=1; \
+	wait $$tile || status=1; \
 	$(SIGNOFF) run signoff/dwf_top.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks NUM_CORES=4 || status=1; \
 	$(MAKE) scan-sim || status=1; \

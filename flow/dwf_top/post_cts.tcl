@@ -3,9 +3,9 @@
 # ============================================================================
 #
 # The register root and the link and scratch SRAMs are first delayed to the
-# tiles' flip-flops (clock_balance.tcl); then the spinor banks are hung on
-# register leaves, the SDC is read again and timing is repaired
-# (flow/common/post_cts.tcl).
+# tiles' flip-flops (clock_balance.tcl); then the spinor banks and the
+# coefficient table are hung on twins of register leaves' drivers (below),
+# the SDC is read again and timing is repaired (flow/common/post_cts.tcl).
 
 source $::env(DWF_ROOT)/flow/dwf_top/clock_balance.tcl
 
@@ -62,5 +62,92 @@ foreach port {seq_start seq_stall} {
   utl::info FLW 966 "post_cts: $::env(DWF_INPUT_DELAY_COUNT) buffers ahead of [[$target getInst] getName] from $port"
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# SRAMs on buffers of their own: the common step hangs each SRAM that
+# pre_cts.tcl took off the tree on the nearest register leaf net. In run 018
+# it put the spinor banks g_bank[4] and g_bank[5] on one leaf, 40 and 48 um
+# from its BUFx12, whose 13 loads then came to 72.5 fF: 135 ps of slew and
+# 59 ps of wire at the banks' clock pins at FF, which came 156 ps after the
+# write buffer's registers, and hold repair ran out of buffers at -128 ps
+# (RSZ-0060). Here each SRAM gets a twin of the nearest leaf's driver, on
+# that driver's own input, beside the SRAM's clock pin; the common step then
+# finds no SRAM left to hang.
+# ----------------------------------------------------------------------------
+# Names of the nets that a clock net hangs from through buffers only
+proc top_clock_sources {net} {
+  set names [list [$net getName]]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $names
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend names [$net getName]
+  }
+}
+
+if {[info exists ::dwf_sram_clocks] && [llength $::dwf_sram_clocks] > 0} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers 0
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[string match "*DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$driver ne "" && $registers > 0 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list $net $driver [top_clock_sources $net] {*}[$driver getAvgXY]]
+    }
+  }
+  set index 0
+  foreach entry $::dwf_sram_clocks {
+    lassign $entry inst_name clock_name
+    set pin [[$block findInst $inst_name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net driver sources found leaf_x leaf_y
+      if {[lsearch -exact $sources $clock_name] < 0} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $driver]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 983 "post_cts: no buffered leaf net hangs from $clock_name, for $inst_name"
+    }
+    lassign $best distance driver
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set name clkbuf_sram_$index
+    set twin [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    [$twin findITerm A] connect $parent
+    [$twin findITerm Y] connect $out
+    $pin disconnect
+    $pin connect $out
+    utl::info FLW 984 "post_cts: $inst_name/clk on its own [[[$driver getInst] getMaster] getName] from [$parent getName], beside the leaf [[$driver getNet] getName] [format %.1f [expr {$distance / 1000.0}]] um away"
+    incr index
+  }
+  set ::dwf_sram_clocks {}
+  global_connect
+}
 
 source $::env(DWF_ROOT)/flow/common/post_cts.tcl

@@ -65,8 +65,17 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 017 Top, old floorplan, routed          route     -      -        -      -        0      -
 017 Top, channels open, tree            clock     -2.2   -        -31.4* -        -      -
 017 Top, channels open, global rt       global rt -39.8  -        +7.2*  0        -      -
+018 Top, channels open, routed          route     -      -        -      -        0      -
+018 Top, same, slew ECO, stopped        route ECO -      -        -      -        2,430  -
+018 Tile, rebuilt, routed               route     -      -        -      -        0      -
+018 Tile, rebuilt, SLVT ECO             final     +15.3  0        +5.2   -        -      -
+018 Top, egress port at its pins        placement -197.7 -16,078  -      -        -      -
+018 Top, tree, banks on one leaf        clock     -64.5  -        -16.4  -        -      -
+018 Top, tree, SRAMs on own buffers     clock     -80.2  -        -0.1   -        -      -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.
 Hold marked * is against the flow's -47 ps minimum input delay on the
-ingress ports (run 015), not against the specification's 0.
+ingress ports (run 015), not against the specification's 0. Run 018's
+placement slack is with ideal clocks before the tree's repair; its ECO row
+gives the violations left when the route was stopped.

@@ -16,22 +16,21 @@ scheduler and a control ring node on its own 100 MHz clock.
 
 ![Finished tile, run 014](doc/images/dwf_tile_final.png)
 
-**Status: not signed off.** The RTL, the reference model and the
-testbench are complete at full size and pass, with coverage in CI. The
-tile's `signoff run` on the layout that the committed flow builds passes
-every check but the cell count, which stays open in `signoff/pending`
-(run 014, and again from the clean clone in run 017 with the same
-figures). The top was routed, finished and taken through its first
-`signoff run` in run 015, which found five faults of the flow, each fixed
-since. Run 016 rebuilt the top to a clean detailed route, but its
-extraction showed 779 pins over the slew limit; run 017 traced them to the
-floorplan: one placement blockage over each whole tile row, channels
-included, sent the buffers of every net that crosses a tile to the ends of
-the row. Each tile now has its own blockage and the channels between tiles
-hold rows; on the rebuilt top the global route ends with 15 pins over the
-limit instead of 170, hold met against the flow's ingress margin, and
-setup at -39.8 ps on the `egress_ready` paths. That top has not been
-routed, finished and signed off yet. Clock latency misses the
+**Status: not signed off.** The RTL, the reference model and the testbench
+are complete at full size and pass, with coverage in CI. The tile's
+`signoff run` on the layout that the committed flow builds passes every
+check but the cell count, which stays open in `signoff/pending` (run 014;
+run 017 from a clean clone and run 018 from an empty build folder on a new
+machine gave the same figures). The top was routed, finished and taken
+through its first `signoff run` in run 015, which found five faults of the
+flow, each fixed since; runs 016 and 017 cured its slew misses at the
+floorplan, and run 018 routed the top of run 017 without a violation, but
+the machine that held it was shut down during its slew ECO. Rebuilt in run
+018, the top now has its egress port beside its pins (the `egress_ready`
+paths from -46.8 to -1.4 ps at the tree) and its spinor banks on clock
+buffers of their own; its tree stage ends with hold at -0.1 ps and setup
+at -80.2 ps on the `seq_stall` sample register's paths to the scheduler.
+That top has not been routed and signed off yet. Clock latency misses the
 specification. The open items are listed below.
 
 ![Finished top, run 015 (before the fixes of that run)](doc/images/dwf_top_final.png)
@@ -53,6 +52,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile utilisation at the floorplan | 58% | 58.07% (130.4 x 260.9 um) | `make tile-check`, run 007 |
 | Tile placed worst setup slack, SS | -47 ps or better | -45.6 ps | run 007 |
 | Top placed worst setup slack, SS | -47 ps or better | -43.2 ps (tile's placed views) | run 009 |
+| Top egress paths at placement, ideal clocks | 0 or better | `egress_data` outputs +242.1 ps (+83.4 before), from `egress_ready` -87.8 ps before the tree's repair (+14.2 before); -1.4 ps after the tree | run 018, egress port at its pins |
 | Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation | run 013, 20% slew margin |
 | Tile detailed route violations | 0 | 0 (780 mm of wire, 10 threads) | run 013, second layout |
 | Top detailed route violations | 0 | 0 after 12 passes (1,413 mm of wire, 2 h 6 min on 12 threads) | run 016 |
@@ -62,13 +62,13 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (drc, lvs, slack, electrical, gatesim, ir, mutants 29 of 30 and the rest); the cell count open. From the clean clone: the same figures, 24 passed (lock not applicable there), 56 min on 6 jobs | run 014, run 017, `runs/signoff.csv` |
 | Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.3 ps setup (SS), +6.3 ps hold (FF); -11.9 ps before the ECO | run 014, tile sign-off |
 | Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF | run 014, tile sign-off (electrical) |
-| Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s; 386 s from the clean clone) | run 014, run 017, `make scan-sim-tile` |
+| Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s; 386 s from the clean clone; 569 s in run 018) | run 014, run 017, run 018, `make scan-sim-tile` |
 | Tile setup and hold after the tree, SS and FF | 0 or better | +5.1 ps setup, +9.9 ps hold | run 010 |
 | Tile clock latency, SS | 265 ps inside the tile | 244 to 299 ps in the final view (open) | run 014, `6_final` views |
 | Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 817 to 834 ps, top registers about 737 to 831 ps (open) | run 016, clock-tree stage's estimate |
 | Clock skew across the block, SS | 100 ps | 94 ps among the top's registers (SS, -42.1 to +51.4 ps of the mean), 76 ps (FF), from the tree stage's estimate; flat figure not measured | run 016, clock-tree stage |
-| Top setup and hold after the tree, SS and FF | 0 or better | -2.2 ps setup; hold -31.4 ps against the flow's -47 ps ingress input delay (run 016: -5.9 and -37.7) | run 017, channels open |
+| Top setup and hold after the tree, SS and FF | 0 or better | -80.2 ps setup (`seq_stall` sample register to the scheduler's timers), hold -0.1 ps after 13,414 hold buffers; run 017: -2.2 ps and -31.4 ps against the flow's ingress margin | run 018, egress port at its pins, SRAMs on their own clock buffers |
 | Top setup and hold at global route, SS and FF | 0 or better | -39.8 ps setup (`egress_ready` paths), hold +7.2 ps even against the flow's -47 ps ingress input delay; no overflow (run 016: -5.2 and -41.7) | run 017, channels open, an OpenROAD timing run on `5_1_grt.odb` |
 | Top slew at global route | 0.32 ns | 15 pins over, worst 2.14 ns on the unbuffered `test_mode` net; 170 pins, worst 3.13 ns, on the old floorplan | run 017, same timing run |
 | SLVT share, by cell count | 32% or less | tile 8.3%, top 6.6%, both finished | run 015, `make check-vt` |
@@ -110,29 +110,43 @@ the top's final netlist. The scripts for the last three are in place
   the flow's SDC holds the port by case analysis and neither port
   buffering nor repair touches it. The other nine are between 324 and
   431 ps. The routed figure is not known yet.
-* Setup at the top's global route: -39.8 ps on the `egress_ready` input
-  paths into the egress data registers' enables (run 017); not traced
-  further yet.
+* The `egress_ready` paths: global placement had left the egress output
+  registers 240 um from their pins (-39.8 ps at run 017's global route).
+  With the port's registers and their logic moved beside the pins (run
+  018) the path is at -1.4 ps after the tree and the `egress_data` outputs
+  have +242 ps at placement; the routed figure is not known yet.
+* Setup at the top's tree: -80.2 ps on the paths from the `seq_stall`
+  sample register at the die's south-west corner to the scheduler's timers
+  in the band (run 018): a 164 ps wire buffer, and launch and capture
+  clocks that share only the trunk's first buffer, so that the 5% derates
+  cost the path 86 ps. Run 017's tree, on the placement before the egress
+  change, ended at -2.2 ps; the difference has not been traced.
 * Hold at the ingress registers: with the channels open the global
   route's hold repair met the flow's -47 ps ingress input delay (+7.2 ps,
   run 017), where it had stopped at -30 to -42 ps. Sign-off's figure on a
   routed top is not known yet.
-* The slew ECO on the whole top: its first routing pass covers the whole
-  layout (10% in 13 minutes on 4 threads, run 017), so the top's apply
-  step now runs on 12 threads; its whole run time is not known. It now
-  also gives single-load nets of 100 um or more a chain of buffers (tried
-  on a copy of a routed top up to its routing, run 017); shorter
-  single-load nets over the limit are left.
+* The slew ECO on the whole top: on run 017's floorplan, routed clean in
+  run 018, it planned 45 buffers on 33 of the 35 nets over 288 ps (19
+  chains on single-load nets, `test_mode` a chain of six) and left two
+  single-load nets under 100 um; its first routing pass over the whole top
+  took 28 minutes on 12 threads (3,525 violations), and the second was at
+  60% when the machine was shut down. Its whole run time and its result
+  are not known.
 * The top's drc group drew 872 windows and ran about 2 windows a minute
   (run 015); its verdict is not known.
 * Mutants over all modules at the top: 23 of 30 caught. None of the seven
   survivors can change a port (runs/mutants.rst). The tile's draw catches
   29 of 30.
-* Not yet run: the detailed route, ECO, finish and `signoff run` of the
-  top on the new floorplan (its global route is done, run 017), flat
-  timing, bank-to-tile slacks, per-tile latency and skew and the top's
-  scan shift; `make signoff` from a clean checkout to its end in one run.
-  RTL freeze is not declared: the rebuilt top has not yet been signed off.
+* Not yet run: the global and detailed route, ECO, finish and `signoff
+  run` of the top on its present placement and tree (run 018; run 017's
+  floorplan was routed clean in run 018 but lost in its ECO), flat timing,
+  bank-to-tile slacks, per-tile latency and skew and the top's scan shift.
+* `make signoff` from a clean checkout has not run to its end in one run.
+  Its stages, side by side where their keys allow (run 018), add up to
+  about ten hours on this 15-core machine: the tile about four hours to
+  its views, the top about six from its tree to its GDS with its slew ECO,
+  and its `signoff run` one to two more. RTL freeze is not declared: the
+  rebuilt top has not yet been signed off.
 
 ## Layout of the repository
 
@@ -181,5 +195,5 @@ on the placed tile and the synthesised top.
 | `make early` | `signoff run --early` at both levels |
 | `make checks` | Flat timing across both levels, SLVT share and layout figures |
 | `make scan-sim`, `make xprop-sim` | Scan shift through all 20 chains of the final netlists, four-state reset check |
-| `make signoff` | Both levels to GDS from a clean checkout, `signoff run --record` at each, and every own check |
+| `make signoff` | Both levels to GDS from a clean checkout (the top's placement beside the tile's later stages, the tile's sign-off beside the top's later stages), `signoff run --record` at each, and every own check |
 | `make cases` | Regenerates `tests/cases` from the model |

@@ -74,7 +74,11 @@ global_connect
 # that driver's own input, beside the SRAM's clock pin; the common step then
 # finds no SRAM left to hang.
 # ----------------------------------------------------------------------------
-# Names of the nets that a clock net hangs from through buffers only
+# Names of the nets that a clock net hangs from through buffers only. This
+# walk and the leaf search below are those of flow/common/post_cts.tcl,
+# written again here: that file keys the tile's tree as well, and a change
+# to it would rebuild the tile from its tree. They are to become one file at
+# the tile's next rebuild.
 proc top_clock_sources {net} {
   set names [list [$net getName]]
   while {1} {

@@ -89,6 +89,14 @@ overflow, the detailed route's violations after each pass 46,744, 6,305,
 and the SLVT ECO's 489 cells for +15.3 ps setup and +5.2 ps hold. The
 finished tile's picture was written again byte for byte.
 
+``signoff run signoff/dwf_tile.toml --record -j 6`` on that layout
+(67 minutes, beside the top's tree): SIGNOFF OPEN, 25 checks passed
+(drc, lvs, slack, electrical, gatesim, ir, mutants and the rest), the
+cell count open as listed in ``signoff/pending``; the figures it wrote to
+``runs/signoff.csv`` left the file unchanged. ``make scan-sim-tile``: two
+chains of 10,277 and 10,278 flip-flops, no mismatch, SCAN SHIFT PASS in
+569 s; ``make xprop-sim``: XPROP PASS in 144 s.
+
 The detailed route took 2 h 14 min against 1 h 27 min in run 013: the top's
 placements and the trial runs below ran beside it on up to 5 more threads,
 which the router's 10 threads did not leave free in memory bandwidth.
@@ -218,3 +226,6 @@ stopped at -37.7 and -31.4 ps against the flow's ingress margin.
 
 The global route, detailed route, ECO, finish and the top's ``signoff
 run`` were not run on this tree.
+A comment added to ``flow/dwf_top/post_cts.tcl`` after this run changes
+the tree stage's key, so the next build runs the tree again from this
+placement.

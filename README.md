@@ -59,7 +59,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top `signoff run`, every mode and corner | SIGNOFF PASS | not reached: run 015 failed grid, crossings, electrical, slack, gatesim, macros, clocks, equiv, rtl, lvs and routing, each traced to a flow fault now fixed or listed below; drc stopped after 141 of 872 windows | run 015 |
 | Top setup and hold, extracted, SS and FF | 0 or better | -137.2 ps setup (inner tiles' scratch buses), -27.7 ps hold at FF (ingress data ports), before the fixes | run 015, top sign-off |
 | Top slew | 0.32 ns | 254 pins over at SS, worst 1.677 ns, on the inner tiles' buses, before the fixes | run 015, top sign-off |
-| Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (drc, lvs, slack, electrical, gatesim, ir, mutants 29 of 30 and the rest); the cell count open. From the clean clone: the same figures, 24 passed (lock not applicable there), 56 min on 6 jobs | run 014, run 017, `runs/signoff.csv` |
+| Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (drc, lvs, slack, electrical, gatesim, ir, mutants 29 of 30 and the rest); the cell count open. From the clean clone: the same figures, 24 passed (lock not applicable there), 56 min on 6 jobs. From an empty build folder on a new machine: 25 passed, the cell count open, `runs/signoff.csv` unchanged, 67 min on 6 jobs | run 014, run 017, run 018, `runs/signoff.csv` |
 | Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.3 ps setup (SS), +6.3 ps hold (FF); -11.9 ps before the ECO | run 014, tile sign-off |
 | Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF | run 014, tile sign-off (electrical) |
 | Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s; 386 s from the clean clone; 569 s in run 018) | run 014, run 017, run 018, `make scan-sim-tile` |

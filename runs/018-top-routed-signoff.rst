@@ -226,6 +226,34 @@ stopped at -37.7 and -31.4 ps against the flow's ingress margin.
 
 The global route, detailed route, ECO, finish and the top's ``signoff
 run`` were not run on this tree.
-A comment added to ``flow/dwf_top/post_cts.tcl`` after this run changes
-the tree stage's key, so the next build runs the tree again from this
-placement.
+The egress move taken back
+--------------------------
+
+To tell the two changes apart, the placement was built again with the
+previous ``port_registers.tcl`` (egress port where global placement puts
+it) and the tree with the SRAM twins, in a scratch folder with the flow's
+ORFS targets (``do-3_3_place_gp`` to ``do-3_place.sdc``, then
+``do-cts``, 4 threads, the finished tile's views):
+
+::
+
+    [INFO RSZ-0094] Found 596 endpoints with setup violations.
+    [INFO RSZ-0046] Found 4681 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 167 hold buffers.
+    worst slack max -2.14
+    worst slack min -20.93
+
+The worst setup path is again the ``egress_ready`` one
+(``u_egress_port.egress_data[36]``, -2.1 ps), and the scheduler's timers
+are not among the worst; 167 hold buffers instead of 13,414. Moving the
+egress port's 395 cells, though none of them lies near the scheduler or
+the spinor banks, changed the tree that the builder made over all the
+top's registers, and that tree cost 78 ps of setup and 13,000 hold
+buffers: the move is taken back, and the egress port's output paths
+(+83.4 ps at placement with ideal clocks) and its ``egress_ready`` path
+stay as they were. The SRAM twins stay.
+
+The placement and tree stages of that trial are those of the committed
+files (the placement's key is that of this run's first top placement), so
+they were copied into the build folder under their stage keys; the
+placement picture is drawn from it. The global route onward was not run.

@@ -69,9 +69,10 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 018 Top, same, slew ECO, stopped        route ECO -      -        -      -        2,430  -
 018 Tile, rebuilt, routed               route     -      -        -      -        0      -
 018 Tile, rebuilt, SLVT ECO             final     +15.3  0        +5.2   -        -      -
-018 Top, egress port at its pins        placement -197.7 -16,078  -      -        -      -
-018 Top, tree, banks on one leaf        clock     -64.5  -        -16.4  -        -      -
-018 Top, tree, SRAMs on own buffers     clock     -80.2  -        -0.1   -        -      -
+018 Top, egress trial, at its pins      placement -197.7 -16,078  -      -        -      -
+018 Top, egress trial, banks on a leaf  clock     -64.5  -        -16.4  -        -      -
+018 Top, egress trial, SRAMs own bufs   clock     -80.2  -        -0.1   -        -      -
+018 Top, egress move taken back, tree   clock     -2.1   -        -20.9* -        -      -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

@@ -26,12 +26,12 @@ through its first `signoff run` in run 015, which found five faults of the
 flow, each fixed since; runs 016 and 017 cured its slew misses at the
 floorplan, and run 018 routed the top of run 017 without a violation, but
 the machine that held it was shut down during its slew ECO. Rebuilt in run
-018, the top now has its egress port beside its pins (the `egress_ready`
-paths from -46.8 to -1.4 ps at the tree) and its spinor banks on clock
-buffers of their own; its tree stage ends with hold at -0.1 ps and setup
-at -80.2 ps on the `seq_stall` sample register's paths to the scheduler.
-That top has not been routed and signed off yet. Clock latency misses the
-specification. The open items are listed below.
+018 with its spinor banks on clock buffers of their own, its tree stage
+ends at -2.1 ps setup on the `egress_ready` paths and -20.9 ps hold with
+167 hold buffers; a trial that moved the egress port beside its pins
+changed the whole register tree and cost 78 ps of setup, and was taken
+back. That top has not been routed and signed off yet. Clock latency
+misses the specification. The open items are listed below.
 
 ![Finished top, run 015 (before the fixes of that run)](doc/images/dwf_top_final.png)
 
@@ -52,7 +52,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile utilisation at the floorplan | 58% | 58.07% (130.4 x 260.9 um) | `make tile-check`, run 007 |
 | Tile placed worst setup slack, SS | -47 ps or better | -45.6 ps | run 007 |
 | Top placed worst setup slack, SS | -47 ps or better | -43.2 ps (tile's placed views) | run 009 |
-| Top egress paths at placement, ideal clocks | 0 or better | `egress_data` outputs +242.1 ps (+83.4 before), from `egress_ready` -87.8 ps before the tree's repair (+14.2 before); -1.4 ps after the tree | run 018, egress port at its pins |
+| Top egress paths at placement, ideal clocks | 0 or better | with the egress port moved beside its pins (a trial, taken back): `egress_data` outputs +242.1 ps instead of +83.4, `egress_ready` -87.8 ps before the tree's repair instead of +14.2 | run 018 |
 | Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation | run 013, 20% slew margin |
 | Tile detailed route violations | 0 | 0 (780 mm of wire, 10 threads) | run 013, second layout |
 | Top detailed route violations | 0 | 0 after 12 passes (1,413 mm of wire, 2 h 6 min on 12 threads) | run 016 |
@@ -68,7 +68,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 817 to 834 ps, top registers about 737 to 831 ps (open) | run 016, clock-tree stage's estimate |
 | Clock skew across the block, SS | 100 ps | 94 ps among the top's registers (SS, -42.1 to +51.4 ps of the mean), 76 ps (FF), from the tree stage's estimate; flat figure not measured | run 016, clock-tree stage |
-| Top setup and hold after the tree, SS and FF | 0 or better | -80.2 ps setup (`seq_stall` sample register to the scheduler's timers), hold -0.1 ps after 13,414 hold buffers; run 017: -2.2 ps and -31.4 ps against the flow's ingress margin | run 018, egress port at its pins, SRAMs on their own clock buffers |
+| Top setup and hold after the tree, SS and FF | 0 or better | -2.1 ps setup (`egress_ready` paths), hold -20.9 ps after 167 hold buffers; with the egress trial -80.2 ps and -0.1 ps after 13,414; run 017: -2.2 ps and -31.4 ps against the flow's ingress margin | run 018, SRAMs on their own clock buffers |
 | Top setup and hold at global route, SS and FF | 0 or better | -39.8 ps setup (`egress_ready` paths), hold +7.2 ps even against the flow's -47 ps ingress input delay; no overflow (run 016: -5.2 and -41.7) | run 017, channels open, an OpenROAD timing run on `5_1_grt.odb` |
 | Top slew at global route | 0.32 ns | 15 pins over, worst 2.14 ns on the unbuffered `test_mode` net; 170 pins, worst 3.13 ns, on the old floorplan | run 017, same timing run |
 | SLVT share, by cell count | 32% or less | tile 8.3%, top 6.6%, both finished | run 015, `make check-vt` |
@@ -110,17 +110,14 @@ the top's final netlist. The scripts for the last three are in place
   the flow's SDC holds the port by case analysis and neither port
   buffering nor repair touches it. The other nine are between 324 and
   431 ps. The routed figure is not known yet.
-* The `egress_ready` paths: global placement had left the egress output
-  registers 240 um from their pins (-39.8 ps at run 017's global route).
-  With the port's registers and their logic moved beside the pins (run
-  018) the path is at -1.4 ps after the tree and the `egress_data` outputs
-  have +242 ps at placement; the routed figure is not known yet.
-* Setup at the top's tree: -80.2 ps on the paths from the `seq_stall`
-  sample register at the die's south-west corner to the scheduler's timers
-  in the band (run 018): a 164 ps wire buffer, and launch and capture
-  clocks that share only the trunk's first buffer, so that the 5% derates
-  cost the path 86 ps. Run 017's tree, on the placement before the egress
-  change, ended at -2.2 ps; the difference has not been traced.
+* The `egress_ready` paths: -2.1 ps after the tree (run 018) and -39.8 ps
+  at run 017's global route. Global placement leaves the egress output
+  registers 240 um from their pins; moving them and their logic beside
+  the pins (run 018) took the path to -1.4 ps after the tree and the
+  outputs from +83 to +242 ps at placement, but changed the tree over all
+  the top's registers (-80.2 ps on the `seq_stall` sample register's paths
+  to the scheduler, 13,414 hold buffers instead of 167), and was taken
+  back. A change that keeps the tree, or its routed figure, is still open.
 * Hold at the ingress registers: with the channels open the global
   route's hold repair met the flow's -47 ps ingress input delay (+7.2 ps,
   run 017), where it had stopped at -30 to -42 ps. Sign-off's figure on a

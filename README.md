@@ -10,7 +10,7 @@ hardened tile (`dwf_tile`) and a top (`dwf_top`) with 25 SRAM macros, the
 8 x 8 network of 128-bit words, the ingress and egress feeders, the
 scheduler and a control ring node on its own 100 MHz clock.
 
-![Placed top, run 017: buffers (orange) in the channels between the tiles](doc/images/dwf_top_place.png)
+![Placed top, run 018: buffers (orange) in the channels between the tiles](doc/images/dwf_top_place.png)
 
 ![Placed tile](doc/images/dwf_tile_place.png)
 

@@ -599,10 +599,49 @@ def single():
 
 
 # ============================================================================
+# h. repack_limit
+# ============================================================================
+
+def repack_limit():
+    # Only r = 1 in the table, so the sweep passes the hop result through
+    coefficients = [0] * 64
+    for s in range(SLICES):
+        coefficients[4 * s + 3] = quantize_coefficient(1)
+
+    # +t and -t read the same neighbour through the same link, so the lower
+    # half cancels and the upper half doubles: component 0 becomes
+    # -16384.25 x 2^53, whose window at shift 2 floors to -16385 but rounds
+    # to -16384, and component 2 becomes 3 x 2^53
+    neighbour = Spinor([8192, 0, 4096] + [0] * (COMPONENTS - 3), 53)
+    stack = [[neighbour] * SLICES for _ in range(BANKS)]
+    time_link = [[(NEGATIVE_ONE, 0), (-1, 0), (0, 0)],
+                 [(0, 0), (12, 0), (0, 0)],
+                 [(0, 0), (0, 0), (0, 0)]]
+    matrices = [ZERO_MATRIX] * 6 + [time_link, time_link]
+    group = {'link_slots': [0] * TILES,
+             'tile_banks': identity_banks(),
+             'bank_slots': uniform(0)}
+
+    beats = start_packet()
+    beats += stack_packet(0, 1, stack)
+    beats += link_packet(0, 1, [link_set(matrices)] * TILES)
+    beats += descriptor(group) + end_packet()
+    block = write_case('repack_limit', beats, coefficients)
+
+    # Every site-slice must come out at exponent 53 with mantissas -16384 and 3
+    expected = [0x50000000C0004000, 0x3000000000000000, 0, 0, 0, 0]
+    for start in range(0, len(block.egress), len(expected)):
+        words = [data for _, data in block.egress[start:start + len(expected)]]
+        if words != expected:
+            raise AssertionError(f'repack_limit: word {start} gives {[hex(w) for w in words]}')
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
-CASE_LIST = [traffic, workload, exponents, reuse, errors, sweep_precision, single]
+CASE_LIST = [traffic, workload, exponents, reuse, errors, sweep_precision, single,
+             repack_limit]
 
 
 def main(names):

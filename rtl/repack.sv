@@ -59,10 +59,11 @@ module repack #(
   logic                             start;
   entry_t [3:0]                     current;
 
-  // RNE of (window + sticky) / 2^shift fits in 15 bits; rounding can only
-  // carry the largest positive quotient out of range
+  // RNE of (window + sticky) / 2^shift lies in [-16384, 16383]; the range is
+  // tested on the rounded quotient, since rounding moves it by at most one
   function automatic logic fits(input logic signed [17:0] window, input logic sticky, input int shift);
     logic signed [17:0] quotient;
+    logic signed [18:0] rounded;
     logic               guard;
     logic               rest;
     logic               up;
@@ -70,7 +71,8 @@ module repack #(
     guard    = window[shift - 1];
     rest     = sticky | (|(window & ~(18'h3FFFF << (shift - 1))));
     up       = guard & (rest | quotient[0]);
-    return (quotient >= -18'sd16384) && ((quotient < 18'sd16383) || (quotient == 18'sd16383 && !up));
+    rounded  = 19'(quotient) + 19'(up);
+    return (rounded >= -19'sd16384) && (rounded <= 19'sd16383);
   endfunction
 
   function automatic logic [8:0] larger(input logic [8:0] a, input logic [8:0] b);

@@ -1066,6 +1066,24 @@ module dwf_top_tb;
     finish_run(5'b00000);
   endtask
 
+  // Exponent edge cases, then a pass with ordinary timing whose hop results
+  // round to -16384 from below at their smallest exponent
+  task automatic test_exponents();
+    load_case("exponents", 1'b0);
+    watchdog_cycles = 50000;
+    power_up();
+    egress_percent = 85;
+    egress_bursts  = 1'b1;
+    egress_hold    = 1'b0;
+    plain_pass(PAUSE_RANDOM, 10, 20000);
+
+    load_case("repack_limit", 1'b0);
+    egress_percent = 100;
+    egress_bursts  = 1'b0;
+    plain_pass(PAUSE_NONE, 0, 20000);
+    finish_run(5'b00000);
+  endtask
+
   // A stack and a link packet cut short by a new header leave their slots
   // empty, so the full packets that follow them rewrite every row.
   task automatic test_precision();
@@ -1847,7 +1865,7 @@ module dwf_top_tb;
     case (test_name)
       "traffic":      test_traffic();
       "workload":     test_workload();
-      "exponents":    test_plain("exponents", PAUSE_RANDOM, 10, 85);
+      "exponents":    test_exponents();
       "reuse":        test_reuse();
       "stall":        test_stall();
       "core_reset":   test_core_reset();

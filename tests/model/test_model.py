@@ -177,6 +177,9 @@ def test_repack_smallest_exponent():
     assert repacked([Fraction(-32769, 2)])[:2] == ([-16384] + [0] * 23, 0)
     assert repacked([Fraction(-32769, 2), Fraction(32767, 2)])[1] == 1
     assert repacked([16383, -16384])[1] == 0
+    # -16384.25 floors to -16385 at exponent 0 but rounds to -16384
+    mantissas, exponent = repacked([-65537 * 2 ** 51, 3 * 2 ** 53])
+    assert (mantissas[:2], exponent) == ([-16384, 3], 53)
     assert repacked([16383 * 2 ** 40 + 2 ** 39])[1] == 41
     mantissas, exponent = repacked([16383 * 2 ** 40 + 2 ** 39 - 1])
     assert (mantissas[0], exponent) == (16383, 40)
@@ -697,7 +700,7 @@ def read_hex(path):
 
 
 @pytest.mark.parametrize('name', ['traffic', 'workload', 'exponents', 'reuse', 'errors',
-                                  'sweep_precision', 'single'])
+                                  'sweep_precision', 'single', 'repack_limit'])
 def test_case_files_match_model(name):
     directory = CASES / name
     stream = read_hex(directory / 'stream.hex')

@@ -117,9 +117,14 @@ r\ :sub:`s`. Their use is given in the specification (section 2.5).
 A beat is transferred in each cycle in which ``ingress_valid`` and
 ``ingress_ready`` are both high. The host may raise or drop ``ingress_valid``
 in any cycle, and data need not be held while ready is low, since only
-transferred beats count. Beats form packets. Each packet starts with a header
-beat, which has ``ingress_first`` high, and continues with a fixed number of
-payload beats, which have ``ingress_first`` low.
+transferred beats count. Beats enter a two-entry buffer behind the registered
+``ingress_ready``. A beat that must wait stays in the buffer, which still
+takes the next beat, and ``ingress_ready`` is then low until the waiting beat
+moves on.
+
+Beats form packets. Each packet starts with a header beat, which has
+``ingress_first`` high, and continues with a fixed number of payload beats,
+which have ``ingress_first`` low.
 
 The packet kinds are listed below.
 
@@ -153,7 +158,9 @@ stay written, and its slot does not become full. A beat with
 A header with a kind of 0 or 6 to 15, or a stack or link header with a slot
 out of range, is dropped with its payload, and sets ``packet_error`` in the
 status register. A descriptor that names a link slot of 7 or a bank slot of 5
-to 7 is dropped and sets ``packet_error``.
+to 7 is dropped and sets ``packet_error``. Only these drops set
+``packet_error``. A payload beat where a header is expected, a packet cut
+short and the beats discarded after a core reset (section 3.7) do not.
 
 3.2 Stack packet
 ----------------
@@ -202,8 +209,7 @@ The five spinor slots and the seven link slots are each either empty or
 full. All are empty after a core reset, and their state is kept from one
 pass to the next.
 
-1. A stack or link header is accepted only when its slot is empty, so
-   ``ingress_ready`` stays low until then.
+1. A stack or link header waits until its slot is empty.
 2. The slot becomes full once its last payload beat has been written into
    every bank. It takes the use count from its header, and a count of zero
    is taken as one.
@@ -220,12 +226,19 @@ pass to the next.
 ------------------------
 
 The scheduler holds up to two queued entries (group descriptors and end of
-pass markers). A further descriptor or end of pass header waits, with
-``ingress_ready`` low, until the head entry leaves the queue. The host must
-therefore send every stack and link set that a group reads before the
-descriptor two places after that group, and must send a descriptor before a
-stack or link packet that waits for a slot that this group releases. A stream
-that breaks these rules stops the ingress.
+pass markers). Entries leave the queue in order, only during a pass after
+its coefficient copy (section 5) and while no group is being issued. A group
+leaves when it is taken for issue, once its slots are full (section 3.5,
+rule 3) and every tile's next stack is drained. An end of pass marker leaves
+without further condition, and the pass then ends as described in section 5.
+A further descriptor or end of pass header waits until the head entry leaves
+the queue.
+
+The host must therefore send every stack and link set that a group reads
+before the descriptor two places after that group. A stack or link packet
+that waits for a slot released by a group must follow the descriptor of that
+group and every stack and link set that this group and the groups before it
+read. A stream that breaks these rules stops the ingress.
 
 3.7 After a core reset
 ----------------------
@@ -263,14 +276,18 @@ pending, and further pulses are not counted.
 
 1. No pass is running.
 2. The ring domain is out of reset.
-3. No coefficient write is crossing from the ring node to the core.
+3. No coefficient write or status clear is crossing from the ring node to
+   the core.
 
 At the start of a pass the coefficient table is copied into each tile,
 which takes about 70 cycles. Groups are then taken from the queue in order.
-When an end of pass marker reaches the head of the queue, the pass ends as
-soon as the last result word of every group before it has been transferred
-on the egress, and ``seq_done`` is high for one cycle. Descriptors that
-arrive behind the marker wait for the next pass.
+When an end of pass marker reaches the head of the queue, the pass ends once
+the last result word of every group before it has been transferred on the
+egress, and ``seq_done`` is high for one cycle, five cycles after the transfer
+of that word. Where the end of pass header is transferred less than four
+cycles before that word, or after it, ``seq_done`` is high instead within
+nine cycles of the header's transfer. Descriptors that arrive behind the
+marker wait for the next pass.
 
 While ``seq_stall`` is high, no new direction is issued. Issue stops within
 three cycles of the rise of ``seq_stall`` and resumes within three cycles of
@@ -312,19 +329,23 @@ writes to them are ignored.
 ======= =========== ====== =========== ============================================
 Address Name        Access Reset       Content
 ======= =========== ====== =========== ============================================
-0x00    IDENT       R      0x44574606  bits 31:8 0x445746, bits 7:0 the value of
-                                       MULTIPLIERS
+0x00    IDENT       R      0x44574604  bits 31:8 0x445746, bits 7:0 MULTIPLIERS
+                                       (4 as built)
 0x01    SCRATCH     RW     0           free for the host
 0x02    COEF_INDEX  RW     0           bits 5:0 table entry of the next write
 0x03    COEF_DATA   W      (reads 0)   bits 27:0 coefficient, written to entry
-                                       COEF_INDEX, after which COEF_INDEX
-                                       increments from 63 to 0
+                                       COEF_INDEX. COEF_INDEX increments on
+                                       every write, also one dropped for
+                                       overrun, and wraps from 63 to 0.
 0x04    STATUS      R, W1C 0           see below
 ======= =========== ====== =========== ============================================
 
 The status bits are listed below. Writing a one to bits 0 to 2 clears them.
-Bits 0 and 1 belong to the core domain, are cleared through the crossing, and
-read as the core set them a few cycles earlier.
+Bits 0, 1 and 3 belong to the core domain and read as the core held them two
+ring cycles before the address byte. A one written to bit 0 or 1 is carried
+to the core behind any coefficient write that is waiting or crossing, and
+clears the bit there within two ring cycles of the sixth byte or of the end
+of that write's crossing.
 
 ===== ============== ========== =================================================
 Bit   Name           Domain     Meaning
@@ -332,10 +353,12 @@ Bit   Name           Domain     Meaning
 0     coef_dropped   core       a coefficient write reached the core during a
                                 pass and was discarded
 1     packet_error   core       the ingress dropped a packet (section 3.1)
-2     coef_overrun   ring       a coefficient write arrived while two were
-                                already waiting or crossing, and was dropped
+2     coef_overrun   ring       a coefficient write arrived while another was
+                                waiting behind a busy crossing, and was dropped
 3     pass_active    core       a pass is running (live)
-4     coef_busy      ring       a coefficient write is waiting or crossing (live)
+4     coef_busy      ring       a coefficient write is waiting or crossing, from
+                                its sixth byte until its handshake is idle again
+                                (live)
 ===== ============== ========== =================================================
 
 6.3 Coefficient writes
@@ -343,33 +366,39 @@ Bit   Name           Domain     Meaning
 
 A write to COEF_DATA is carried to the core by a four-phase handshake with
 held data, and the core writes the table entry. The node holds one write
-while the previous one crosses. A crossing takes about six ring cycles, so
-writes spaced by one frame never overrun. A write that reaches the core
-while a pass runs is discarded and sets ``coef_dropped``. A write that
-reaches the core while a start is pending is written first, and the pass
-starts after it. A COEF_DATA write whose frame ends at least 40 ns before
-``seq_start`` is in the table before that pass starts.
+while the previous one crosses. A crossing takes at most six ring cycles
+while the core is out of reset, so writes spaced by one frame never overrun.
+A write that reaches the core while a pass runs is discarded and sets
+``coef_dropped``. A write that reaches the core while a start is pending is
+written first, and the pass starts after it. A write whose frame ends at
+least 40 ns before ``seq_start`` is in the table before that pass starts,
+unless it waited behind a crossing that a core reset held up. A write whose
+frame ends less than 40 ns before ``seq_start``, or that waited in this way,
+is either written before the pass starts or discarded with ``coef_dropped``,
+alike in every tile.
 
 7. Resets
 =========
 
-Each reset input passes two synchroniser stages. The core's reset reaches
-each tile through two more distribution stages. The core domain is
-therefore in reset from at most the fourth rising edge of ``core_clk`` after
-``core_rst_n`` falls until at most the fourth rising edge after it rises,
-and the ring domain likewise within three edges of ``ring_clk``. The
-minimum lengths below clear every synchroniser, pipeline and handshake of
-the domain.
+Each reset input passes two synchroniser stages, and the core's reset
+reaches each tile through two more distribution stages. Rising edges of the
+domain's clock are counted from the first one that samples the reset input
+at its new level, which is edge 1. The registers of the domain outside the
+tiles enter reset at edge 3 after the fall and take inputs sampled from edge
+3 after the rise. The tiles follow two edges later, at edge 5. The minimum
+lengths below clear every synchroniser, pipeline and handshake of the
+domain.
 
 ============ ================= ====================================================
 Reset        Minimum low time  Effect
 ============ ================= ====================================================
 core_rst_n   8 core cycles     Clears the ingress, slots, queue, scheduler,
                                network, tiles and egress. A running pass ends
-                               without ``seq_done``. Core status bits clear.
-                               The ingress then discards until a start of pass
-                               header. The coefficient table and the ring
-                               registers keep their contents.
+                               without ``seq_done``, and a start held pending
+                               is cleared. Core status bits clear. The ingress
+                               then discards until a start of pass header. The
+                               coefficient table and the ring registers keep
+                               their contents.
 ring_rst_n   4 ring cycles     Returns SCRATCH, COEF_INDEX and coef_overrun to
                                zero and drops a waiting coefficient write. A
                                write already crossing completes with its own
@@ -381,8 +410,9 @@ ring_rst_n   4 ring cycles     Returns SCRATCH, COEF_INDEX and coef_overrun to
 No port accepts a transfer while the logic behind it is in reset:
 ``ingress_ready``, ``egress_valid`` and ``seq_done`` are low in a core reset,
 and ``ring_out_valid`` is low and ``ring_in_valid`` is ignored in a ring
-reset. A write that was crossing when the core was reset can be written once
-more with the same value.
+reset. A coefficient write that was crossing when the core was reset still
+reaches the table, and can be written a second time with the same value
+after the reset.
 
 8. Requests that meet
 =====================
@@ -394,11 +424,12 @@ address or resource.
 Requests                            Outcome
 =================================== ============================================
 Ingress write and bank read on a    The read goes first. Each bank has a two-beat
-spinor bank                         write buffer, and ``ingress_ready`` is low
-                                    while the buffer of the bank the next beat
-                                    goes to is full. A write never meets a read
-                                    of the same address, because a slot is
-                                    written only while it is empty.
+spinor bank                         write buffer. A beat whose bank buffer is
+                                    full waits in the ingress buffer, and
+                                    ``ingress_ready`` goes low (section 3.1). A
+                                    write never meets a read of the same
+                                    address, because a slot is written only
+                                    while it is empty.
 Link write and tile link read on a  The tile's read goes first. The write waits
 link bank                           in a two-beat buffer, as above. Addresses
                                     never meet, for the same reason.
@@ -410,8 +441,8 @@ Coefficient copy against the sweep  The copy runs only at the start of a pass,
                                     when no sweep or drain runs.
 Coefficient write against a pass    Discarded and reported (section 6.3). The
                                     table never changes during a pass.
-Coefficient write against           The write is completed first (section 5).
-seq_start
+Coefficient write against           Written before the pass starts or discarded,
+seq_start                           alike in every tile (section 6.3).
 Two tiles naming one bank in a      Both receive the same words.
 direction
 seq_start during a pass             Held pending until the pass ends.

@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 
 .PHONY: help model-test cases cases-check check-parameter bench bench-top \
         bench-tile mutants early ci signoff check-timing check-vt check-layout checks \
+        check-scan-enable-tile check-scan-enable-top \
         scan-sim scan-sim-tile xprop-sim unit-stall
 
 help:
@@ -89,6 +90,29 @@ check-layout:
 
 checks: check-timing check-vt check-layout
 
+# scan_en setup and hold at every SE pin in the shift mode, both corners, on
+# the placed database (placement estimate) or, with SCAN_STAGE=6_final, on
+# the finished one with its extracted parasitics and built tree
+SCAN_STAGE ?= 3_place
+scan_enable = LEVEL=$(1) CORNER=$(2) DATABASE=$(3)/$(SCAN_STAGE).odb SDC=constraints/$(1).shift.sdc \
+  $(if $(filter 6_final,$(SCAN_STAGE)),SPEF=$(3)/6_final.spef CLOCK_TREE=1) \
+  openroad -exit -no_splash -threads $(NUM_CORES) scripts/scan_enable_timing.tcl \
+  > build/checks/scan_enable_$(1)_$(SCAN_STAGE)_$(2).rpt 2>&1; \
+  code=$$?; grep -E '^(scan_enable_timing|SE pins|worst|PASS|FAIL)' build/checks/scan_enable_$(1)_$(SCAN_STAGE)_$(2).rpt; \
+  test $$code = 0 || status=1
+
+check-scan-enable-tile:
+	@mkdir -p build/checks; status=0; \
+	$(call scan_enable,dwf_tile,slow,$(TILE_RESULTS)); \
+	$(call scan_enable,dwf_tile,fast,$(TILE_RESULTS)); \
+	exit $$status
+
+check-scan-enable-top:
+	@mkdir -p build/checks; status=0; \
+	$(call scan_enable,dwf_top,slow,$(TOP_RESULTS)); \
+	$(call scan_enable,dwf_top,fast,$(TOP_RESULTS)); \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Scan shift of the final netlists, four-state reset check of the RTL
 # ----------------------------------------------------------------------------
@@ -134,6 +158,6 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-test cases-check check-parameter unit-stall bench mutants tile-place tile-check early
+ci: model-test cases-check check-parameter unit-stall bench mutants tile-place tile-check check-scan-enable-tile early
 
 include flow/flow.mk

@@ -12,8 +12,9 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift selects the scan inputs of every flip-flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, because it changes between shift and capture at the
+# scan clock, so its setup and hold at every scan flip-flop and clock gate are
+# timed here with its port budget.
 
 # ----------------------------------------------------------------------------
 # Variation

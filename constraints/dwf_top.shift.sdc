@@ -13,8 +13,9 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk ring_clk}]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift: scan inputs selected, clock gates open, reset synchronisers bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Scan test: reset synchronisers bypassed. scan_en is left free, because it
+# changes between shift and capture at the scan clock, so its setup and hold
+# at every scan flip-flop and clock gate are timed here with its port budget.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

@@ -419,7 +419,10 @@ Coefficients   fakeram7_64x28     1     16 slices x 4 coefficients
 ===========================
 
 ``core_clk`` runs at 943 ps and ``ring_clk`` at 10 ns, asynchronous to each
-other. In the ``shift`` mode both run at 10 ns and the scan chains shift.
+other. In the ``shift`` mode both run at 10 ns with ``test_mode`` high.
+``scan_en`` is left free in that mode, because it changes between shift
+and capture, so its paths to the scan flip-flops and clock gates are timed
+there with the 5 ns budget of the test ports.
 
 Each domain has a reset synchroniser of two flip-flops. Every other register
 is reset synchronously, because the kit has no scan flip-flop with an

@@ -23,7 +23,9 @@ buffer also loads through enables (commit 5700287), the draw ran again
 (``signoff run signoff/dwf_top.toml --only mutants -j 4``, 698 s) and gave
 the same counts and the same survivors. On the RTL in which the scheduler's
 issue reads the stall through a second register (commit 6968588), ``make
-mutants`` (490 s) gave the same counts and the same survivors again.
+mutants`` (490 s) gave the same counts and the same survivors again, as
+it did (584 s) on the RTL whose repacking tests the rounded quotient
+(commit 712756b).
 
 ============== ====== ====== ====== ===============================
 Draw           Drawn  Caught Needed Survivors

@@ -211,8 +211,9 @@ checks that `signoff` makes are not repeated here.
 It installs pytest and runs `make ci`: the model tests, a check that the
 committed cases equal freshly generated ones, the size-parameter check, the
 scheduler's stall timing bench at each size, the testbench with coverage and the mutants through `signoff`, the tile's flow
-through global placement with the floorplan check, and `signoff run --early`
-on the placed tile and the synthesised top.
+through global placement with the floorplan check and the shift mode's
+`scan_en` check, and `signoff run --early` on the placed tile and the
+synthesised top.
 
 ## Main targets
 
@@ -227,6 +228,7 @@ on the placed tile and the synthesised top.
 | `make tile-check`, `make top-check` | Floorplan and scan targets of a placed level |
 | `make early` | `signoff run --early` at both levels |
 | `make checks` | Flat timing across both levels, SLVT share and layout figures |
+| `make check-scan-enable-tile`, `check-scan-enable-top` | Every SE pin of a scan flip-flop or clock gate has a setup and a hold check in the shift mode and meets both, at SS and FF; on the placed level, or with `SCAN_STAGE=6_final` on the finished one with its SPEF |
 | `make scan-sim`, `make xprop-sim` | Scan shift through all 20 chains of the final netlists, four-state reset check |
 | `make signoff` | Both levels to GDS from a clean checkout (the top's placement beside the tile's later stages, the tile's sign-off beside the top's later stages), `signoff run --record` at each, and every own check |
 | `make cases` | Regenerates `tests/cases` from the model |

@@ -91,11 +91,13 @@ check-layout:
 checks: check-timing check-vt check-layout
 
 # scan_en setup and hold at every SE pin in the shift mode, both corners, on
-# the placed database (placement estimate) or, with SCAN_STAGE=6_final, on
-# the finished one with its extracted parasitics and built tree
+# the placed database (placement estimate, ideal clocks), on a later stage
+# with its tree (SCAN_STAGE=4_cts) or on the finished level with its SPEF
+# (SCAN_STAGE=6_final)
 SCAN_STAGE ?= 3_place
 scan_enable = LEVEL=$(1) CORNER=$(2) DATABASE=$(3)/$(SCAN_STAGE).odb SDC=constraints/$(1).shift.sdc \
-  $(if $(filter 6_final,$(SCAN_STAGE)),SPEF=$(3)/6_final.spef CLOCK_TREE=1) \
+  $(if $(filter 2_floorplan 3_place,$(SCAN_STAGE)),,CLOCK_TREE=1) \
+  $(if $(filter 6_final,$(SCAN_STAGE)),SPEF=$(3)/6_final.spef) \
   openroad -exit -no_splash -threads $(NUM_CORES) scripts/scan_enable_timing.tcl \
   > build/checks/scan_enable_$(1)_$(SCAN_STAGE)_$(2).rpt 2>&1; \
   code=$$?; grep -E '^(scan_enable_timing|SE pins|worst|PASS|FAIL)' build/checks/scan_enable_$(1)_$(SCAN_STAGE)_$(2).rpt; \

@@ -66,6 +66,10 @@ set ring_inputs [get_ports {ring_rst_n ring_in_data[*] ring_in_valid scan_in[19]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[19]}]
 set_input_delay  {*}$ring_outside -max 5000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
+
+# scan_en reaches the ring-domain chain as well, with the same budget
+set_input_delay  {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0    -add_delay [get_ports scan_en]
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
@@ -78,3 +82,7 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# scan_en is timed against the clock of the flip-flop that it reaches
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

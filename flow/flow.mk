@@ -79,7 +79,7 @@ TOP_CONFIG  := $(DWF_ROOT)/flow/dwf_top/config.mk
 
 # Settings and hooks of the clock tree and later stages (late.mk is included
 # by config.mk but keys only these stages)
-CTS_SCRIPTS := $(DWF_ROOT)/flow/common/post_cts.tcl
+CTS_SCRIPTS := $(DWF_ROOT)/flow/common/post_cts.tcl $(DWF_ROOT)/flow/common/scan_enable_tree.tcl
 TILE_LATE   := $(DWF_ROOT)/flow/dwf_tile/late.mk
 # The top's ECO on its routed database: the cells of near-critical setup
 # paths to their SLVT twins (eco_vt.tcl), nets over the slew limit split

@@ -81,6 +81,8 @@ if {[info exists ::dwf_sram_clocks] && [llength $::dwf_sram_clocks] > 0} {
   }
 }
 
+source $::env(DWF_ROOT)/flow/common/scan_enable_tree.tcl
+
 set ::clock_tree_built 1
 read_sdc $::env(DWF_ROOT)/flow/$::env(DESIGN_NAME)/flow.sdc
 set_propagated_clock [all_clocks]

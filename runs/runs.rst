@@ -81,6 +81,11 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 020 Top, stall register, test_mode buf  placement +14.4  0        -      -        -      6,280
 020 Top, tree on tile's 4_cts views     clock     -10.1  -        +5.6   -        -      -
 020 Same, banks on write buffers' leaf   clock     -10.1  -        +5.8   -        -      -
+021 Tile, repacking change, synthesis   synthesis -      -        -      -        -      17,712
+021 Tile, same, chained scan_en         clock     +5.2   0        +10.0  -        -      -
+021 Same                                global rt +5.0   -        -      0        -      -
+021 Tile, scan_en tree                  clock     +4.1   0        +10.0  -        -      -
+021 Top, on the placed tile's views     placement +14.2  0        -      -        -      6,245
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.

@@ -39,14 +39,18 @@ sent back to its first pass after 70 minutes. The top's ECO, finish and
 `signoff run` have not run to their end on it yet. Run 020 ends the
 `seq_stall` path at the RTL with a second register in the band (issue
 stops two cycles after the stall's rise, within the interface's three),
-buffers `test_mode` at placement, and rebuilt both levels from an empty
-build folder on a new machine: the tile into its detailed route (stopped
-in its third pass) and the top through its placement, with trial trees
-on views from the tile's tree stage. The trial tree traced the spinor banks' write-data
-hold misses to the banks' clock, 119 ps after their write buffers', and
-clocking each bank from its write buffer's leaf halved the hold buffers.
-The top's tree on the finished tile's views and its global route on the
-new RTL have not run yet. Clock latency misses the specification. The open items are
+buffers `test_mode` at placement, and clocks each spinor bank from its
+write buffer's leaf, which halved the hold buffers of a trial tree. Run
+021 mends the repacking logic, which took one exponent too many for a
+component that rounds to -16384 from below (the `exponents` bench run now
+ends with a case that shows it), times `scan_en` in the shift mode at
+both levels, and builds the enable's distribution as a tree at the tree
+stage, since placement had strung it through 34 buffers in series on the
+tile and 46 on the top. It rebuilt the tile from synthesis to its
+detailed route and the top to its placement; the tile's route, finish and
+views, and the top's tree and everything after it, have not run on this
+RTL yet, so neither level's `signoff run` speaks for it. Clock latency
+misses the specification. The open items are
 listed below.
 
 ![Finished top, run 015 (before the fixes of that run)](doc/images/dwf_top_final.png)
@@ -63,13 +67,13 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Mutants, all modules, top draw | 26 of 30 | 23 of 30 (open) | `make mutants`, runs/mutants.rst |
 | Mutants, all modules, tile draw | 26 of 30 | 29 of 30 | run 012, tile sign-off |
 | Mutants, control logic | 14 of 20 | 15 of 20 | `make mutants`, runs/mutants.rst |
-| Tile synthesised cells | 72,000 (1.5 x 48,000) | 142,244 (open) | run 007 synthesis |
+| Tile synthesised cells | 72,000 (1.5 x 48,000) | 142,980 (open; 142,244 before the repacking change) | run 021 synthesis (run 007) |
 | Top synthesised cells | 48,000 (1.5 x 32,000) | 31,718 | run 009 synthesis |
 | Tile utilisation at the floorplan | 58% | 58.07% (130.4 x 260.9 um) | `make tile-check`, run 007 |
 | Tile placed worst setup slack, SS | -47 ps or better | -45.6 ps | run 007 |
 | Top placed worst setup slack, SS | -47 ps or better | +14.4 ps, ideal clocks (run 009: -43.2 ps) | run 020, tile's placed views |
 | Top egress paths at placement, ideal clocks | 0 or better | with the egress port moved beside its pins (a trial, taken back): `egress_data` outputs +242.1 ps instead of +83.4, `egress_ready` -87.8 ps before the tree's repair instead of +14.2 | run 018 |
-| Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation | run 013, 20% slew margin |
+| Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation (run 021 before the enable's tree: +4.99 ps, no overflow, 1,010 mm) | run 013, 20% slew margin |
 | Tile detailed route violations | 0 | 0 (780 mm of wire, 10 threads) | run 013, second layout |
 | Top detailed route violations | 0 | 0 after 15 passes (1,379 mm of wire, 2 h 2 min on 12 threads, peak 23.7 GB) | run 019 |
 | Top setup and hold, routed, extracted, before the ECO | 0 or better | -2.2 ps setup (`u_scheduler.bank_read_addr[63]`, after 18 SLVT swaps; -18.7 ps before them), -10.3 ps hold at FF (twelve data pins); OpenROAD timing run with the sign-off's functional SDC, both corners in one session | run 019 |
@@ -80,7 +84,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.3 ps setup (SS), +6.3 ps hold (FF); -11.9 ps before the ECO | run 014, tile sign-off |
 | Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF | run 014, tile sign-off (electrical) |
 | Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s; 386 s from the clean clone; 569 s in run 018) | run 014, run 017, run 018, `make scan-sim-tile` |
-| Tile setup and hold after the tree, SS and FF | 0 or better | +5.1 ps setup, +9.9 ps hold | run 010 |
+| Tile setup and hold after the tree, SS and FF | 0 or better | +4.06 ps setup, +9.95 ps hold, 3,386 hold buffers, with the enable's tree (run 010: +5.1 and +9.9) | run 021, flow's report |
 | Tile clock latency, SS | 265 ps inside the tile | 244 to 299 ps in the final view (open) | run 014, `6_final` views |
 | Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 817 to 834 ps, top registers about 737 to 831 ps (open) | run 016, clock-tree stage's estimate |
@@ -92,6 +96,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.056 to 4.064 um tile to SRAM block | run 015, `make check-layout` on the finished top |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 | Issue stop and resume after `seq_stall` rises and falls | 3 cycles each | 2 and 3 cycles at 4, 6 and 8 multipliers | run 020, `make unit-stall` |
+| `scan_en` setup and hold in the shift mode, SS and FF | every SE pin checked, 0 or better | tile with the enable's tree: 21,059 pins, +3,889.6 ps setup, +295.7 ps hold; top's placement: 46 buffers in series, -92.5 ps and 201 ring-domain pins unchecked before the SDC's mend; with the tree on a copy, 8,859 pins, +2,336.2 ps and +1,273.7 ps | run 021, `make check-scan-enable-tile SCAN_STAGE=4_cts`, `check-scan-enable-top` |
 
 Not measured yet on a top without the faults of run 015: its DRC, LVS,
 drop, power and extracted timing, the block-wide clock latency and skew
@@ -101,6 +106,15 @@ the top's final netlist. The scripts for the last three are in place
 
 ## Open items
 
+* Run 021's RTL (the repacking change) and the enable's tree are in the
+  tile only up to its tree stage and global route, and in the top up to
+  its placement. The tile's detailed route, ECO, finish and views, the
+  top's tree on them and every later stage, and both levels' `signoff
+  run` have to be taken through again on this RTL; the figures of runs
+  014 to 020 below are of the RTL before it.
+* The scan shift simulation (`make scan-sim`) holds `scan_en` high
+  throughout, so no change between shift and capture is simulated; the
+  enable is only timed (`make check-scan-enable-*`).
 * The tile is about twice the size that the locked cell ceiling allows
   (`signoff/pending`, `dwf_tile:size`). Exact accumulation over the whole
   exponent range needs 10,740 flip-flops a tile.

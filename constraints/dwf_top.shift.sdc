@@ -83,6 +83,6 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# scan_en is timed against the clock of the flip-flop that it reaches
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# scan_en has a budget against each clock, so its paths into the other
+# clock's flip-flops are bound by the shift period, not by the crossing's
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks {core_clk ring_clk}]

@@ -108,8 +108,14 @@ check in two ways. Its enable passes 46 buffers in series (5.0 ns at SS,
 check: the shift SDC gave ``scan_en`` a budget against ``core_clk`` only,
 so its paths to ``ring_clk`` flip-flops fell under the crossing's 943 ps
 bound (-6.4 ns) and its hold false path. The shift SDC now gives the port
-the same 5 ns budget against ``ring_clk``, and the pairing of either
-clock's budget with the other clock's flip-flops is a false path.
+the same 5 ns budget against ``ring_clk``, and bounds its paths into the
+other clock's flip-flops by the shift period instead of the crossing's
+943 ps. A first form, with false paths for those pairings, failed
+``signoff run --early`` on the top's netlist (constrained: ``ring_clk`` to
+``core_clk`` unbounded at 56 clock-gate enables; exceptions: the two
+false paths matched no path); with the bound, lock, constrained 19 of 19,
+sdc 21 of 21 and exceptions 3 of 3 pass (92 s), and every one of the
+8,859 SE pins has both checks.
 
 A tree for the enable
 =====================

@@ -156,7 +156,12 @@ tree gave +5.21 ps setup and +9.95 ps hold (3,387 hold buffers), and its
 global route no overflow, 1,010,010 um of wire and +4.99 ps; its detailed
 route was stopped three minutes in, when the enable's chain was found.
 With the tree, the tree stage gives +4.06 ps and +9.95 ps (3,386 hold
-buffers).
+buffers), and the global route no overflow, 1,015,449 um of wire and
++4.14 ps (19 minutes). Read by ``make -f flow/flow.mk tile-grt-report``
+with the functional SDC and the tree's port budgets, the global route
+gives +14.7 ps of setup at SS and -11.5 ps of hold at FF (TNS -303.3 ps,
+scan inputs between neighbouring flip-flops, as in run 020's -12.1 ps),
+with no pin over its slew limit; the detailed route and the ECO follow.
 
 The top was built again on the placed tile's views: +14.2 ps of setup
 with ideal clocks (the ``egress_ready`` paths), 38,086 cells of which

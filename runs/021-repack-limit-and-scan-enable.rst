@@ -161,7 +161,16 @@ buffers), and the global route no overflow, 1,015,449 um of wire and
 with the functional SDC and the tree's port budgets, the global route
 gives +14.7 ps of setup at SS and -11.5 ps of hold at FF (TNS -303.3 ps,
 scan inputs between neighbouring flip-flops, as in run 020's -12.1 ps),
-with no pin over its slew limit; the detailed route and the ECO follow.
+with no pin over its slew limit. The detailed route (10 threads) ended
+with no violation after 1 h 57 min: 46,742 violations after the first
+pass, 5,981 after the second and 4,644 after the third, 762,503 um of
+wire, peak 43.9 GB. Read routed by the ECO stage (flow's extraction, both
+corners in one session), the tile missed setup by 16.3 ps with +5.9 ps of
+hold; 530 SLVT swaps took setup to +15.5 ps with hold unchanged (run 014:
+-11.9 to +15.3 ps), and the finish wrote the GDS, in 25 minutes for ECO and
+finish together. On the finished tile with its SPEF (``make
+check-scan-enable-tile SCAN_STAGE=6_final``) the enable gives +4,243.4 ps
+of setup at SS and +125.8 ps of hold at FF over all 21,059 SE pins.
 
 The top was built again on the placed tile's views: +14.2 ps of setup
 with ideal clocks (the ``egress_ready`` paths), 38,086 cells of which

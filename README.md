@@ -10,11 +10,11 @@ hardened tile (`dwf_tile`) and a top (`dwf_top`) with 25 SRAM macros, the
 8 x 8 network of 128-bit words, the ingress and egress feeders, the
 scheduler and a control ring node on its own 100 MHz clock.
 
-![Placed top, run 020: buffers (orange) in the channels between the tiles](doc/images/dwf_top_place.png)
+![Placed top, run 021: buffers (orange) in the channels between the tiles](doc/images/dwf_top_place.png)
 
 ![Placed tile](doc/images/dwf_tile_place.png)
 
-![Finished tile, run 014](doc/images/dwf_tile_final.png)
+![Finished tile, run 021](doc/images/dwf_tile_final.png)
 
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete at full size and pass, with coverage in CI. The tile's

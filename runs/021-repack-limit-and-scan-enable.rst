@@ -175,3 +175,50 @@ of setup at SS and +125.8 ps of hold at FF over all 21,059 SE pins.
 The top was built again on the placed tile's views: +14.2 ps of setup
 with ideal clocks (the ``egress_ready`` paths), 38,086 cells of which
 31,293 taps, 8,803 flip-flops, SLVT 6.9%.
+
+Tile sign-off
+=============
+
+``signoff run signoff/dwf_tile.toml --record -j 10`` on the finished tile
+of this run. The groups that ended before the run was stopped to land are
+listed below.
+
+============== ======== ==================================================
+Group          Verdict  Figures
+============== ======== ==================================================
+lock           PASS     2 of 2
+structure      PASS     6 of 6
+design         PASS     14 of 14
+placement      PASS     4 of 4
+bench          PASS     15 of 15
+crossings      PASS     4 of 4
+coverage       PASS     3 of 3
+equiv          PASS     5 of 5
+grid           PASS     7 of 7
+lvs            PASS     7 of 7
+electrical     PASS     13 of 13
+parasitics     PASS     3 of 3
+slack          PASS     30 of 30: func +15.5 ps setup (SS), +7.0 ps hold
+                        (FF); shift +4,243.4 ps setup at SS, on the
+                        ``scan_en`` paths now that the enable is timed
+corners        PASS     11 of 11
+exceptions     PASS     3 of 3
+constrained    PASS     19 of 19
+sdc            PASS     20 of 20
+rtl            PASS     6 of 6
+drc            PASS     3 of 3
+routing        PASS     6 of 6
+gatesim        PASS     24 of 24
+size           OPEN     130,660 cells against 72,000 (pending row)
+clocks         FAIL     8 of 10: clock slew at TT 62.27 ps against 60 ps at
+                        3 of 20,555 register clock pins
+                        (``u_hop.g_ring[1].u_ring.term_value[265]`` and two
+                        more), in both modes; listed in ``signoff/pending``
+============== ======== ==================================================
+
+The shift mode's worst setup path is the enable's, at the figure that
+``scan_enable_timing.tcl`` gave on the same database. Run 014's tile met
+the clock slew limit; this tree leaves three pins 2.3 ps over it at TT,
+which a larger leaf buffer in the tree stage or the ECO can take up.
+Mutants, drop and power had not ended after 56 minutes and were stopped
+with the run, so ``runs/signoff.csv`` was not written.

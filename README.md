@@ -47,9 +47,12 @@ ends with a case that shows it), times `scan_en` in the shift mode at
 both levels, and builds the enable's distribution as a tree at the tree
 stage, since placement had strung it through 34 buffers in series on the
 tile and 46 on the top. It rebuilt the tile from synthesis to its
-detailed route and the top to its placement; the tile's route, finish and
-views, and the top's tree and everything after it, have not run on this
-RTL yet, so neither level's `signoff run` speaks for it. Clock latency
+GDS and views (routed without a violation, +15.5 ps setup and +7.0 ps hold
+at sign-off) and the top to its placement. The tile's `signoff run` on
+it passed every group that ended before the run was stopped to land,
+lvs, drc, slack and gate-level simulation among them, but for the cell count (pending) and the
+clock slew at TT (3 pins 2.3 ps over, pending). The top's tree on the new
+views and everything after it have not run on this RTL yet. Clock latency
 misses the specification. The open items are
 listed below.
 
@@ -74,14 +77,14 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top placed worst setup slack, SS | -47 ps or better | +14.4 ps, ideal clocks (run 009: -43.2 ps) | run 020, tile's placed views |
 | Top egress paths at placement, ideal clocks | 0 or better | with the egress port moved beside its pins (a trial, taken back): `egress_data` outputs +242.1 ps instead of +83.4, `egress_ready` -87.8 ps before the tree's repair instead of +14.2 | run 018 |
 | Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation (run 021 before the enable's tree: +4.99 ps, no overflow, 1,010 mm) | run 013, 20% slew margin |
-| Tile detailed route violations | 0 | 0 (780 mm of wire, 10 threads) | run 013, second layout |
+| Tile detailed route violations | 0 | 0 (762 mm of wire, 1 h 57 min on 10 threads, peak 43.9 GB) | run 021 |
 | Top detailed route violations | 0 | 0 after 15 passes (1,379 mm of wire, 2 h 2 min on 12 threads, peak 23.7 GB) | run 019 |
 | Top setup and hold, routed, extracted, before the ECO | 0 or better | -2.2 ps setup (`u_scheduler.bank_read_addr[63]`, after 18 SLVT swaps; -18.7 ps before them), -10.3 ps hold at FF (twelve data pins); OpenROAD timing run with the sign-off's functional SDC, both corners in one session | run 019 |
 | Top `signoff run`, every mode and corner | SIGNOFF PASS | not reached: run 015 failed grid, crossings, electrical, slack, gatesim, macros, clocks, equiv, rtl, lvs and routing, each traced to a flow fault now fixed or listed below; drc stopped after 141 of 872 windows | run 015 |
 | Top setup and hold, extracted, SS and FF | 0 or better | -137.2 ps setup (inner tiles' scratch buses), -27.7 ps hold at FF (ingress data ports), before the fixes | run 015, top sign-off |
 | Top slew | 0.32 ns | 254 pins over at SS, worst 1.677 ns, on the inner tiles' buses, before the fixes | run 015, top sign-off |
 | Tile `signoff run`, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (drc, lvs, slack, electrical, gatesim, ir, mutants 29 of 30 and the rest); the cell count open. From the clean clone: the same figures, 24 passed (lock not applicable there), 56 min on 6 jobs. From an empty build folder on a new machine: 25 passed, the cell count open, `runs/signoff.csv` unchanged, 67 min on 6 jobs | run 014, run 017, run 018, `runs/signoff.csv` |
-| Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.3 ps setup (SS), +6.3 ps hold (FF); -11.9 ps before the ECO | run 014, tile sign-off |
+| Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.5 ps setup (SS), +7.0 ps hold (FF); -16.3 ps before the ECO's 530 SLVT swaps (run 014: +15.3 and +6.3) | run 021, tile sign-off |
 | Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF | run 014, tile sign-off (electrical) |
 | Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s; 386 s from the clean clone; 569 s in run 018) | run 014, run 017, run 018, `make scan-sim-tile` |
 | Tile setup and hold after the tree, SS and FF | 0 or better | +4.06 ps setup, +9.95 ps hold, 3,386 hold buffers, with the enable's tree (run 010: +5.1 and +9.9) | run 021, flow's report |
@@ -96,7 +99,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.056 to 4.064 um tile to SRAM block | run 015, `make check-layout` on the finished top |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 | Issue stop and resume after `seq_stall` rises and falls | 3 cycles each | 2 and 3 cycles at 4, 6 and 8 multipliers | run 020, `make unit-stall` |
-| `scan_en` setup and hold in the shift mode, SS and FF | every SE pin checked, 0 or better | tile with the enable's tree: 21,059 pins, +3,889.6 ps setup, +295.7 ps hold; top's placement: 46 buffers in series, -92.5 ps and 201 ring-domain pins unchecked before the SDC's mend; with the tree on a copy, 8,859 pins, +2,336.2 ps and +1,273.7 ps | run 021, `make check-scan-enable-tile SCAN_STAGE=4_cts`, `check-scan-enable-top` |
+| `scan_en` setup and hold in the shift mode, SS and FF | every SE pin checked, 0 or better | finished tile: 21,059 pins, +4,243.4 ps setup, +125.8 ps hold (the same setup in the tile's sign-off); at its tree stage +3,889.6 ps and +295.7 ps; top's placement: 46 buffers in series, -92.5 ps and 201 ring-domain pins unchecked before the SDC's mend; with the tree on a copy, 8,859 pins, +2,336.2 ps and +1,273.7 ps | run 021, `make check-scan-enable-tile SCAN_STAGE=4_cts`, `check-scan-enable-top` |
 
 Not measured yet on a top without the faults of run 015: its DRC, LVS,
 drop, power and extracted timing, the block-wide clock latency and skew
@@ -107,11 +110,13 @@ the top's final netlist. The scripts for the last three are in place
 ## Open items
 
 * Run 021's RTL (the repacking change) and the enable's tree are in the
-  tile only up to its tree stage and global route, and in the top up to
-  its placement. The tile's detailed route, ECO, finish and views, the
-  top's tree on them and every later stage, and both levels' `signoff
-  run` have to be taken through again on this RTL; the figures of runs
-  014 to 020 below are of the RTL before it.
+  finished tile and its views, and in the top up to its placement. The
+  top's tree on those views and every later stage, the top's `signoff
+  run` and the rest of the tile's (mutants, drop, power and the
+  record) have to run on this RTL; the top's figures of
+  runs 015 to 020 below are of the RTL before it.
+* Clock slew at TT on the tile of run 021: 3 of 20,555 register clock
+  pins at 62.27 ps against 60 ps (`signoff/pending`).
 * The scan shift simulation (`make scan-sim`) holds `scan_en` high
   throughout, so no change between shift and capture is simulated; the
   enable is only timed (`make check-scan-enable-*`).

@@ -8,8 +8,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# The guides hold the global route that the estimate reads
-read_guides $::env(RESULTS_DIR)/route.guide
+# The database keeps the global route's guides. Loading route.guide on top
+# of them leaves every net without wire parasitics (GRT-0008).
 estimate_parasitics -global_routing
 
 # Port budgets count from the built tree's mean arrival, as in sign-off

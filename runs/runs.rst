@@ -94,6 +94,12 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 022 Tile, wide leaves split, tree       clock     +4.1   0        +9.7   -        -      -
 022 Same, global route                  global rt +5.0   0        +10.0  0        -      -
 022 Same, detailed route, 10 threads     route     -      -        -      -        0      -
+023 Tile, SLVT ECO (302), sign-off      final     +15.9  0        +4.7   -        -      20,215
+023 Top, tree on rebuilt tile views     clock     +4.1   -        +23.2  -        -      -
+023 Same, global route                  global rt -2.5   -5.4     +10.0  0        -      -
+023 Same, detailed route, 12 threads    route     -      -        -      -        0      -
+023 Same, extracted, flow SDC           route     +23.3  -        -21.6  -        -      -
+023 Same, ECO route, stopped            route ECO -      -        -      -        3,387  -
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.
@@ -106,4 +112,10 @@ Run 020's global route row is read by ``report_grt.tcl`` with the
 functional SDC, its hold against 0 as well. Run 022's rows are the flow's
 own reports; their worst hold paths are scan inputs, which the functional
 SDC reads the same. Run 022's top trial ran in a scratch folder on run
-021's placed top and tile views.
+021's placed top and tile views. Run 020's global route row for the tile
+was read by ``report_grt.tcl`` without wire parasitics (run 023) and does
+not stand; run 023's global route row is read by the corrected script.
+Run 023's extracted row is the ECO's first planning session, read with
+the flow's SDC (ingress ports at a -47 ps minimum input delay); its
+hold-planning session, on the same wires with the functional SDC, read
+-8.8 ps of hold once 19 cells had taken slower twins.

@@ -14,29 +14,23 @@ scheduler and a control ring node on its own 100 MHz clock.
 
 ![Placed tile](doc/images/dwf_tile_place.png)
 
-![Finished tile, run 021](doc/images/dwf_tile_final.png)
+![Finished tile, run 023](doc/images/dwf_tile_final.png)
 
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete at full size and pass, with coverage in CI. The tile on the
-current RTL (run 021: the repacking change and the enable's tree) was
-routed without a violation, and its `signoff run`, ended in run 022,
-passed every group but two: the cell count, open in `signoff/pending`
-since the ceiling was set, and the clock slew at TT, where three register
-clock pins reached 62.27 ps against 60 ps on a clock leaf whose ten
-registers spread over 115 um. Run 022 splits such leaves at the tile's
-tree stage and rebuilds the tile from there; its tree and global route
-met timing with no overflow and its detailed route ended without a
-violation, and its ECO, finish and sign-off are next. The top has not been routed on the current RTL. Run 022 took it
-through its tree stage and global route on run 021's finished tile: no
-overflow, but -41.5 ps of setup on the `ingress_valid` paths and a hold
-repair at the global route that spent about six seconds a buffer on 9,539
-endpoints, so the stage was stopped. The hold margin now goes to the tree
-stage, where repair is cheap, and a trial of that recipe reached the
-global route's end in 56 minutes at -1.7 ps of setup with hold met. The
-top is to be built again from its tree on the rebuilt tile's views. Its
-last finished layout and `signoff run` are run 015's, on an earlier RTL;
-the faults found there are fixed or listed below. Clock latency misses
-the specification. The open items are listed below.
+current RTL (the repacking change, the enable's tree and wide clock
+leaves split at the tree stage) is finished, and its `signoff run` of run
+023 passed every group but the cell count, which is open in
+`signoff/pending` since the ceiling was set. The top was built again from
+its tree on that tile's finished views in run 023: no overflow at the
+global route, detailed route without a violation, +23.3 ps of setup
+routed and extracted with the flow's SDC, and an ECO of 19 slower twins
+and 84 buffers planned for the last hold and slew misses, whose route was
+stopped after a restart. Its finish and `signoff run` on the
+current RTL have not run yet; its last finished layout and `signoff run`
+are run 015's, on an earlier RTL, and the faults found there are fixed or
+listed below. Clock latency misses the specification. The open items are
+listed below.
 
 ![Finished top, run 015 (before the fixes of that run)](doc/images/dwf_top_final.png)
 
@@ -60,29 +54,29 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top egress paths at placement, ideal clocks | 0 or better | with the egress port moved beside its pins (a trial, taken back): `egress_data` outputs +242.1 ps instead of +83.4, `egress_ready` -87.8 ps before the tree's repair instead of +14.2 | run 018 |
 | Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation (run 021 before the enable's tree: +4.99 ps, no overflow, 1,010 mm) | run 013, 20% slew margin |
 | Tile detailed route violations | 0 | 0 after six passes (763 mm of wire, 2 h 13 min on 10 threads, peak 42.5 GB), the tile with wide clock leaves split; run 021: 0 (762 mm, 1 h 57 min) | run 022 |
-| Top detailed route violations | 0 | 0 after 15 passes (1,379 mm of wire, 2 h 2 min on 12 threads, peak 23.7 GB) | run 019 |
-| Top setup and hold, routed, extracted, before the ECO | 0 or better | -2.2 ps setup (`u_scheduler.bank_read_addr[63]`, after 18 SLVT swaps; -18.7 ps before them), -10.3 ps hold at FF (twelve data pins); OpenROAD timing run with the sign-off's functional SDC, both corners in one session | run 019 |
+| Top detailed route violations | 0 | 0 after 12 passes (1,357 mm of wire, 2 h 22 min on 12 threads, peak 20.9 GB); run 019: 0 after 15 passes | run 023 |
+| Top setup and hold, routed, extracted, before the ECO | 0 or better | +23.3 ps setup with the flow's SDC (no SLVT swap needed); -8.8 ps hold at FF with the functional SDC after 19 cells took slower twins (`g_bank[3].u_spinor_bank.u_macro/addr_in[2]`), 47 data pins under 5 ps, 50 hold buffers planned; both corners in one session. Run 019: -2.2 ps and -10.3 ps | run 023, the ECO's planning sessions |
 | Top `signoff run`, every mode and corner | SIGNOFF PASS | not reached: run 015 failed grid, crossings, electrical, slack, gatesim, macros, clocks, equiv, rtl, lvs and routing, each traced to a flow fault now fixed or listed below; drc stopped after 141 of 872 windows | run 015 |
 | Top setup and hold, extracted, SS and FF | 0 or better | -137.2 ps setup (inner tiles' scratch buses), -27.7 ps hold at FF (ingress data ports), before the fixes | run 015, top sign-off |
 | Top slew | 0.32 ns | 254 pins over at SS, worst 1.677 ns, on the inner tiles' buses, before the fixes | run 015, top sign-off |
-| Tile `signoff run`, every mode and corner | SIGNOFF PASS | on run 021's tile: every group passed (lvs, drc, slack, gatesim, mutants 2 of 2, ir, power 54.3 mW and the rest) but the cell count (open) and the clock slew at TT (fail, 3 pins at 62.27 ps); its groups ran in two parts, so `runs/signoff.csv` holds run 014's figures. Run 014's tile passed all but the cell count | run 021, run 022 |
-| Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.5 ps setup (SS), +7.0 ps hold (FF); -16.3 ps before the ECO's 530 SLVT swaps (run 014: +15.3 and +6.3) | run 021, tile sign-off |
-| Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF | run 014, tile sign-off (electrical) |
-| Tile clock slew at register pins, TT | 60 ps | 62.27 ps at 3 of 20,555 pins on run 021's tree (one leaf of ten registers over 115 um); run 022 splits wide leaves at the tree stage (the 115 um leaf into four), not yet measured at sign-off | run 021 tile sign-off (clocks), run 022 |
-| Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (384 s; 386 s from the clean clone; 569 s in run 018) | run 014, run 017, run 018, `make scan-sim-tile` |
-| Tile setup and hold after the tree, SS and FF | 0 or better | +4.06 ps setup, +9.95 ps hold, 3,386 hold buffers, with the enable's tree (run 010: +5.1 and +9.9) | run 021, flow's report |
-| Tile clock latency, SS | 265 ps inside the tile | 244 to 299 ps in the final view (open) | run 014, `6_final` views |
-| Tile clock skew, SS | 40 ps inside the tile | under 60 ps, arrivals in 20 ps bins from 320 to 380 ps (open) | run 010 |
+| Tile `signoff run`, every mode and corner | SIGNOFF PASS | every group passed (lvs, drc, slack, gatesim, mutants 2 of 2, ir, power 54.39 mW and the rest) but the cell count (open) and the clock group, which failed only on its stale pending row for the TT slew (the row is removed) | run 023, `signoff run --record` |
+| Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.9 ps setup (SS), +4.7 ps hold (FF); -9.7 ps before the ECO's 302 SLVT swaps (run 021: +15.5 and +7.0) | run 023, tile sign-off |
+| Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF; worst 273.7 ps at TT | run 023, tile sign-off (electrical) |
+| Tile clock slew at register pins, TT | 60 ps | 48.1 ps, no pin over, with wide leaves split at the tree stage (run 021: 62.27 ps at 3 pins on one leaf of ten registers over 115 um) | run 023, tile sign-off (clocks) |
+| Tile scan shift, final netlist | no mismatch | 2 chains of 10,277 and 10,278, no mismatch (586 s) | run 023, `make scan-sim-tile` |
+| Tile setup and hold after the tree, SS and FF | 0 or better | +4.06 ps setup, +9.70 ps hold, 3,413 hold buffers, wide leaves split (run 021: +4.06 and +9.95) | run 022, flow's report |
+| Tile clock latency, SS | 265 ps inside the tile | mean 314.1 ps at the registers (open) | run 023, tile sign-off (clocks) |
+| Tile clock skew, SS | 40 ps inside the tile | 51.1 ps (open); port registers within 30.4 ps of the mean | run 023, tile sign-off (clocks) |
 | Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 817 to 834 ps, top registers about 737 to 831 ps (open) | run 016, clock-tree stage's estimate |
 | Clock skew across the block, SS | 100 ps | 94 ps among the top's registers (SS, -42.1 to +51.4 ps of the mean), 76 ps (FF), from the tree stage's estimate; flat figure not measured | run 016, clock-tree stage |
-| Top setup and hold after the tree, SS and FF | 0 or better | run 022 on run 021's finished tile: +1.86 ps setup, -16.49 ps hold (flow's terms) with 6,116 hold buffers; with a 25 ps margin -71.0 ps left at its buffer budget on the bank write buffers' scan inputs (head and tail gate branches 149 ps apart), +25.0 ps after a second repair with a larger budget (4,254 more buffers, a trial). Earlier RTL: run 018 -2.1 and -20.9 ps | run 022, flow's report |
-| Top setup and hold at global route, SS and FF | 0 or better | run 022: no overflow (1,448 mm), -41.5 ps setup after repair on 283 endpoints, all behind `ingress_valid` (240 um of wire from its pin to the ingress logic); hold repair stopped (9,539 endpoints under the 25 ps margin, about six seconds a buffer). Earlier RTL: run 019 -38.3 ps, hold -8.2 ps against the flow's ingress margin | run 022, flow's log |
-| Top slew at global route | 0.32 ns | 10 pins over, worst 2.14 ns on the unbuffered `test_mode` net (six of the ten); run 017: 15; 170 pins, worst 3.13 ns, on the old floorplan | run 019, same timing run |
+| Top setup and hold after the tree, SS and FF | 0 or better | +4.07 ps setup, +23.18 ps hold (flow's terms) at the 25 ps margin, with 4,280 buffers of the second repair; run 022 with the stock budget: +1.86 ps and -16.49 ps | run 023, flow's report |
+| Top setup and hold at global route, SS and FF | 0 or better | no overflow (1,486 mm), -2.5 ps setup (TNS -5.4 ps, three `ingress_valid` endpoints and `seq_start`), +10.0 ps hold, with the functional SDC; run 022 with repair over all endpoints: -41.5 ps | run 023, `make top-grt-report` |
+| Top slew at global route | 0.32 ns | 3 pins over, worst 369.7 ps at a wire buffer's input; run 019: 10 pins, worst 2.14 ns on `test_mode` | run 023, `make top-grt-report` |
 | SLVT share, by cell count | 32% or less | tile 8.3%, top 6.6%, both finished | run 015, `make check-vt` |
 | Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.056 to 4.064 um tile to SRAM block | run 015, `make check-layout` on the finished top |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 | Issue stop and resume after `seq_stall` rises and falls | 3 cycles each | 2 and 3 cycles at 4, 6 and 8 multipliers | run 020, `make unit-stall` |
-| `scan_en` setup and hold in the shift mode, SS and FF | every SE pin checked, 0 or better | finished tile: 21,059 pins, +4,243.4 ps setup, +125.8 ps hold (the same setup in the tile's sign-off); top's tree stage on the finished tile's views: 9,130 pins, +2,029.3 ps and +1,109.2 ps | run 021, run 022, `make check-scan-enable-tile SCAN_STAGE=6_final`, `check-scan-enable-top SCAN_STAGE=4_cts` |
+| `scan_en` setup and hold in the shift mode, SS and FF | every SE pin checked, 0 or better | finished tile: 21,059 pins, +4,233.7 ps setup, +130.3 ps hold (the same setup in the tile's sign-off); top's tree stage on the finished tile's views: 9,130 pins, +2,029.3 ps and +1,109.2 ps | run 023, run 022, `make check-scan-enable-tile SCAN_STAGE=6_final`, `check-scan-enable-top SCAN_STAGE=4_cts` |
 
 Not measured yet on a top without the faults of run 015: its DRC, LVS,
 drop, power and extracted timing, the block-wide clock latency and skew
@@ -92,35 +86,30 @@ the top's final netlist. The scripts for the last three are in place
 
 ## Open items
 
-* The top on the current RTL: run 022 took it through its tree stage and
-  global route, then stopped it (below). It is to be built again from its
-  tree on the rebuilt tile's views, with the hold margin at the tree stage
-  and the larger buffer budget there, and then routed, taken through its
-  ECO and finish, and signed off. The top's figures of runs 015 to 020
-  below are of the RTL before run 021.
-* The top's `ingress_valid` paths: -41.5 ps at run 022's global route on
-  283 endpoints. The pin at the west edge is about 240 um of wire from
-  the ingress logic, where one buffer drives the select of all 128 bits
-  of the head and tail data registers. The same paths met by 5.1 ps at the
-  tree stage; the routed figure is not known.
+* The top on the current RTL: run 023 routed it on the finished tile's
+  views and planned its ECO (below). Its finish, GDS, `signoff run`, flat
+  timing, bank-to-tile slacks and scan shift have not run on it. The top's
+  figures of runs 015 to 020 below are of the RTL before run 021.
+* The top's `ingress_valid` paths: -2.5 ps at run 023's global route on
+  three endpoints (-41.5 ps in run 022, whose repair went over all
+  endpoints). The pin at the west edge is about 240 um of wire from the
+  ingress logic, where one buffer drives the select of all 128 bits of
+  the head and tail data registers. Routed and extracted, setup met by
+  23.3 ps with the flow's SDC; sign-off's figure is not known.
 * The top's tree clocks the head and tail gates of one bank write buffer
   up to 149 ps apart (run 022), and the gate balance only delays early
   gates, so the scan inputs between them need hold buffers: 6,116 at a
   10 ps margin, about 16,000 at 25 ps. At the global route each hold
   buffer took about six seconds, so the margin is taken at the tree stage.
-* Clock slew at TT on the tile of run 021: 3 of 20,555 register clock
-  pins at 62.27 ps against 60 ps (`signoff/pending`). The rebuilt tile of
-  run 022 splits the leaf behind them and is routed without a violation;
-  its ECO, finish and sign-off have not run yet.
 * The scan shift simulation (`make scan-sim`) holds `scan_en` high
   throughout, so no change between shift and capture is simulated; the
   enable is only timed (`make check-scan-enable-*`).
 * The tile is about twice the size that the locked cell ceiling allows
   (`signoff/pending`, `dwf_tile:size`). Exact accumulation over the whole
   exponent range needs 10,740 flip-flops a tile.
-* The tile's clock tree gives 244 to 299 ps of insertion at the slow
-  corner in its final view (run 014), against 265 ps allowed inside the
-  tile.
+* The tile's clock tree gives a mean insertion of 314.1 ps at the slow
+  corner (run 023's sign-off), against 265 ps allowed inside the tile, and
+  51.1 ps of skew against 40 ps.
 * Clock latency: about 800 ps from `core_clk` to the tiles' flip-flops
   against 595 ps. The die is 653 um on a side and the shortest clock path
   to the farthest tile pin about 990 um, so the 330 ps allowed from the pin
@@ -177,14 +166,16 @@ the top's final netlist. The scripts for the last three are in place
   global route repairs hold to a 25 ps margin, since the routed hold came
   out about 20 ps below the global route's estimate.
 * The ECO on the whole top: its routing pass goes over the whole layout
-  (28 to 35 minutes a pass on 12 threads, runs 018 and 019), and a pin
-  without access point found in a late pass restarts it (run 019).
+  (28 to 35 minutes a pass on 12 threads, runs 018, 019 and 023), and a
+  pin without access point found in a late pass restarts it (runs 019
+  and 023, each on a pin that the ECO had not touched). Run 023's ECO
+  route was stopped after that restart, so its end is not known.
 * The top's drc group drew 872 windows and ran about 2 windows a minute
   (run 015); its verdict is not known.
 * Mutants over all modules at the top: 23 of 30 caught. None of the seven
   survivors can change a port (runs/mutants.rst). The tile's draw catches
   29 of 30.
-* Not yet run on the top of run 019: the end of its ECO, its finish and
+* Not yet run on the top of run 023: the end of its ECO, its finish and
   its `signoff run`, flat timing, bank-to-tile slacks, per-tile latency
   and skew and the top's scan shift.
 * `make signoff` from a clean checkout has not run to its end in one run.

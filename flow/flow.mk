@@ -85,7 +85,8 @@ TILE_LATE   := $(DWF_ROOT)/flow/dwf_tile/late.mk
 # paths to their SLVT twins (eco_vt.tcl), nets over the slew limit split
 # (eco_slew.tcl) and a later clock for registers whose own paths can give
 # up setup (eco_skew.tcl), each planned on the extracted wires and applied
-# in one session (eco_slew_apply.tcl). The tile's ECO swaps cells only: an ECO
+# in one session (eco_slew_apply.tcl), which routes the whole top again from
+# its guides (DWF_ECO_REROUTE). The tile's ECO swaps cells only: an ECO
 # that changes wires needs a detailed route of the whole tile, with the
 # memory of a full one (over 43 GB, run 012).
 ECO_SCRIPTS := $(addprefix $(DWF_ROOT)/flow/common/,eco_vt.tcl eco_slew.tcl eco_skew.tcl eco_util.tcl eco_slew_apply.tcl)
@@ -138,7 +139,7 @@ TOP_PLACE_KEY      := $(call key,$(PLACE_SCRIPTS) $(DWF_ROOT)/flow/dwf_top/port_
 TOP_CTS_KEY        := $(call key,$(CTS_SCRIPTS) $(DWF_ROOT)/flow/common/pre_cts.tcl $(DWF_ROOT)/flow/common/clone_clock_gates.tcl $(addprefix $(DWF_ROOT)/flow/dwf_top/,clock_trunk.tcl clock_balance.tcl post_cts.tcl) $(TOP_LATE),$(TOP_PLACE_KEY) $(TILE_ABSTRACT_KEY))
 TOP_GRT_KEY        := $(call key,$(TOP_LATE) $(DWF_ROOT)/flow/common/pre_grt.tcl $(DWF_ROOT)/flow/dwf_top/pre_grt.tcl,$(TOP_CTS_KEY) grt)
 TOP_ROUTE_KEY      := $(call key,$(TOP_LATE),$(TOP_GRT_KEY) route)
-TOP_ECO_KEY        := $(call key,$(TOP_LATE) $(ECO_SCRIPTS),$(TOP_ROUTE_KEY) eco vt skew)
+TOP_ECO_KEY        := $(call key,$(TOP_LATE) $(ECO_SCRIPTS),$(TOP_ROUTE_KEY) eco vt skew reroute)
 TOP_FINISH_KEY     := $(call key,$(TOP_LATE),$(TOP_ECO_KEY) finish)
 
 stamp = $(BUILD)/$(1)/stamps/$(2)-$(3)
@@ -247,7 +248,7 @@ $(call stamp,dwf_top,eco,$(TOP_ECO_KEY)): $(call stamp,dwf_top,route,$(TOP_ROUTE
 	$(call stage,dwf_top,eco,( $(call eco,dwf_top,$(DWF_ROOT)/flow/common/eco_vt.tcl,eco_vt) && \
 	  $(call eco,dwf_top,$(DWF_ROOT)/flow/common/eco_slew.tcl,eco) && \
 	  $(call eco,dwf_top,$(DWF_ROOT)/flow/common/eco_skew.tcl,eco_skew) && \
-	  $(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' NUM_CORES=$(TOP_ECO_CORES) DWF_ECO_VT=1 DWF_ECO_SKEW=1 run \
+	  $(call orfs,dwf_top) DONT_USE_CELLS='$(DONT_USE_PNR)' NUM_CORES=$(TOP_ECO_CORES) DWF_ECO_VT=1 DWF_ECO_SKEW=1 DWF_ECO_REROUTE=1 run \
 	    RUN_SCRIPT=$(DWF_ROOT)/flow/common/eco_slew_apply.tcl RUN_LOG_NAME_STEM=eco_apply ))
 
 top-finish: $(call stamp,dwf_top,finish,$(TOP_FINISH_KEY))

@@ -14,6 +14,15 @@
 # DWF_ECO_SKEW = 1 it then gives the cells of eco_skew.tcl's hold list
 # (eco_hold_swaps.txt) their slower twins and inserts the buffers of its
 # plan (eco_skew_plan.tcl), whose commands are those of the slew plan.
+#
+# With DWF_ECO_REROUTE = 1 every signal and clock wire is removed once the
+# plan is in, and the whole block is routed again from its global route's
+# guides. The top's ECO routes so: each of its routes that kept the old wires
+# stopped in a later pass on a pin that the ECO had not touched (DRT-1231 in
+# runs 015, 017, 019 and 023): there the router finds the old wire's end on
+# the pin, and none of the access points that this session computed for the
+# pin inside the pass's window. A route from the guides connects every pin
+# through this session's own access points, as the route stage does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -146,11 +155,27 @@ if {$::eco_count > 0} {
   }
   check_placement -verbose
 
+  set reroute [expr {[info exists ::env(DWF_ECO_REROUTE)] && $::env(DWF_ECO_REROUTE) eq "1"}]
+  if {$reroute} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[lsearch -exact {SIGNAL CLOCK} [$net getSigType]] < 0} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco_slew_apply: wires of $cleared nets removed, the block is routed again from its guides"
+  }
+
   # A new buffer beside a routed cell can leave that cell's pins without
   # access (DRT-1231, run 014), so the same-row neighbours are routed again
   set reach [expr {[$block getDbUnitsPerMicron]}]
   set released 0
-  foreach inst $held {
+  foreach inst [expr {$reroute ? {} : $held}] {
     set box [$inst getBBox]
     if {![dict exists $rows [$box yMin]]} {
       continue

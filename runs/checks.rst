@@ -30,6 +30,26 @@ parasitics, so the tile's SPEF that it reads by default was missing.
     FLAT TIMING FAIL (1 missed)
     report: flat_bad.rpt
 
+On the finished top of run 024 the script first read the clock tree's
+dummy loads (``clkload*``, 9,196 cells whose outputs are on no net) as
+drivers without parasitics and failed every mode and corner. It now counts
+a driver on no net apart. Given the top's SPEF in place of the tile's, so
+that the tiles' nets carry none, it still fails:
+
+::
+
+    $ TIMING_MODE=func TIMING_CORNER=slow TILE_SPEF=build/flow/dwf_top/results/asap7/dwf_top/base/6_final.spef \
+        TIMING_REPORT=/tmp/ft_bad.rpt sta -no_splash -threads 4 -exit scripts/flat_timing.tcl
+    Flat timing of dwf_top, mode func, corner slow
+    parasitics: not read
+    FAIL  flat timing                   no result   1110976 drivers without parasitics and 55664 partly annotated
+    FLAT TIMING FAIL (1 missed)
+    report: /tmp/ft_bad.rpt
+
+The exit status was 1; with the tile's SPEF the same run reads
+``parasitics: 6_final.spef, 6_final.spef on 8 tiles (9196 outputs on no
+net)`` and gives its figures.
+
 2. SLVT share
 =============
 

@@ -158,15 +158,36 @@ if {[catch {
     dict for {index cell} $tiles {
       read_spef -path [get_full_name $cell] $tile_spef
     }
-    set annotation [captured {report_parasitic_annotation}]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> open]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-      error "unparsed annotation report: $annotation"
+    # A driver whose pin is on no net (the clock tree's dummy loads, whose
+    # outputs are left open) has no wire to annotate, and is counted apart
+    set annotation [captured {report_parasitic_annotation -report_unannotated}]
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+            $annotation -> listed names partial]} {
+      error "unparsed annotation report: [string range $annotation 0 400]"
+    }
+    set open 0
+    set unconnected 0
+    foreach name [split [string trim $names] "\n"] {
+      set name [string trim $name]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "annotation report names no pin: $name"
+      }
+      # get_nets gives NULL, not an empty list, for a pin on no net
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} {
+        incr unconnected
+      } else {
+        incr open
+      }
+    }
+    if {$open + $unconnected != $listed} {
+      error "annotation report lists [expr {$open + $unconnected}] drivers, counts $listed"
     }
     if {$open || $partial} {
       error "$open drivers without parasitics and $partial partly annotated"
     }
-    set parasitics "[file tail $top_spef], [file tail $tile_spef] on 8 tiles"
+    set parasitics "[file tail $top_spef], [file tail $tile_spef] on 8 tiles ($unconnected outputs on no net)"
   }
 
   # --------------------------------------------------------------------------

@@ -100,6 +100,8 @@ No. Run                                 Stage     WNS    TNS      Hold   Overflo
 023 Same, detailed route, 12 threads    route     -      -        -      -        0      -
 023 Same, extracted, flow SDC           route     +23.3  -        -21.6  -        -      -
 023 Same, ECO route, stopped            route ECO -      -        -      -        3,387  -
+024 Same, ECO routed from its guides    route ECO -      -        -      -        0      -
+024 Same, finished, sign-off            final     +1.1   0        +4.5   -        0      8,293
 === =================================== ========= ====== ======== ====== ======== ====== ==========
 
 The records of these runs are in this folder, one file a run number.
@@ -118,4 +120,6 @@ not stand; run 023's global route row is read by the corrected script.
 Run 023's extracted row is the ECO's first planning session, read with
 the flow's SDC (ingress ports at a -47 ps minimum input delay); its
 hold-planning session, on the same wires with the functional SDC, read
--8.8 ps of hold once 19 cells had taken slower twins.
+-8.8 ps of hold once 19 cells had taken slower twins. Run 024's final row
+is the top's ``signoff run``, whose verdict was FAIL on the power grid (ir
+and drc); its area is the top's own standard cells, the tiles left out.

@@ -82,6 +82,10 @@ Top and eight tiles, placed   Verilator  0 to 15 (10,265 or 10,266),    pass
                                          16 and 17 (2,796), 18 (2,797),
                                          19 (201)
 Tile alone, with clock tree   Verilator  0 (10,277), 1 (10,278)         pass
+Tile alone, finished (023)    Verilator  0 (10,277), 1 (10,278)         pass
+Top and eight tiles, finished Verilator  0 to 15 (10,277 or 10,278),    pass
+(run 024)                                16 and 17 (2,867), 18 (2,868),
+                                         19 (201)
 ============================= ========== ============================== =======
 
 Chain 0 of the tile inverts and chain 1 does not, so the even top chains
@@ -89,6 +93,11 @@ invert and the odd ones don't. Chains 18 and 19 invert. The top snapshot was
 placed from RTL that left the tiles' ``scan_out`` open, but the stitch step
 connects every tile chain to its top port, so all 20 chains could be shifted
 on it.
+
+On the finished top of run 024 chain 18 holds an even number of
+flip-flops (2,868) and does not invert; each chain's polarity is traced
+from the netlist, not assumed.
+That run (``make scan-sim``, two threads) took 596 s, 579 s of it to build.
 
 The Verilator runs took 456 s for the placed tile with two build jobs, 400 s
 for the tile with its clock tree and 444 s for the top with three (429 s of

@@ -17,22 +17,23 @@ scheduler and a control ring node on its own 100 MHz clock.
 ![Finished tile, run 023](doc/images/dwf_tile_final.png)
 
 **Status: not signed off.** The RTL, the reference model and the testbench
-are complete at full size and pass, with coverage in CI. The tile on the
-current RTL (the repacking change, the enable's tree and wide clock
-leaves split at the tree stage) is finished, and its `signoff run` of run
-023 passed every group but the cell count, which is open in
-`signoff/pending` since the ceiling was set. The top was built again from
-its tree on that tile's finished views in run 023: no overflow at the
-global route, detailed route without a violation, +23.3 ps of setup
-routed and extracted with the flow's SDC, and an ECO of 19 slower twins
-and 84 buffers planned for the last hold and slew misses, whose route was
-stopped after a restart. Its finish and `signoff run` on the
-current RTL have not run yet; its last finished layout and `signoff run`
-are run 015's, on an earlier RTL, and the faults found there are fixed or
-listed below. Clock latency misses the specification. The open items are
-listed below.
+are complete at full size and pass, with coverage in CI. Both levels are
+finished on the current RTL. The repacking change and the timed scan
+enable went into the layout by a new run of both levels from synthesis
+(runs 021 to 024), not as an ECO patch of the earlier layout. The tile's
+`signoff run` (run 024) is OPEN: every group passed but the cell count,
+which is open in `signoff/pending` since the ceiling was set. The top's
+`signoff run` (run 024) is FAIL: 25 groups passed, among them slack
+(+1.08 ps setup at SS, +4.51 ps hold at FF), electrical, clocks, lvs,
+routing, gatesim and power (563.1 mW), but ir (5.16% drop against the
+top's 2%) and drc (the power grid's stacked vias from M5 to M8 break
+M6's maximum width and V7's enclosure) failed; both lie in the top's
+power grid, which needs a rebuild of the top from its floorplan. The
+mutant count at the top is open in `signoff/pending`. Clock latency and
+skew across the block miss the specification. The open items are listed
+below.
 
-![Finished top, run 015 (before the fixes of that run)](doc/images/dwf_top_final.png)
+![Finished top, run 024](doc/images/dwf_top_final.png)
 
 ## Targets and results
 
@@ -54,12 +55,17 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top egress paths at placement, ideal clocks | 0 or better | with the egress port moved beside its pins (a trial, taken back): `egress_data` outputs +242.1 ps instead of +83.4, `egress_ready` -87.8 ps before the tree's repair instead of +14.2 | run 018 |
 | Tile setup and hold at global route, SS and FF | 0 or better | +5.0 ps setup, +10.0 ps hold, no overflow, no antenna violation (run 021 before the enable's tree: +4.99 ps, no overflow, 1,010 mm) | run 013, 20% slew margin |
 | Tile detailed route violations | 0 | 0 after six passes (763 mm of wire, 2 h 13 min on 10 threads, peak 42.5 GB), the tile with wide clock leaves split; run 021: 0 (762 mm, 1 h 57 min) | run 022 |
-| Top detailed route violations | 0 | 0 after 12 passes (1,357 mm of wire, 2 h 22 min on 12 threads, peak 20.9 GB); run 019: 0 after 15 passes | run 023 |
+| Top detailed route violations | 0 | 0 after 12 passes with the ECO's cells, routed from the global route's guides (1,358 mm of wire, 1 h 38 min on 12 threads, peak 21.0 GB); run 023 before the ECO: 0 after 12 passes, 2 h 22 min | run 024, `make -f flow/flow.mk top-eco` |
 | Top setup and hold, routed, extracted, before the ECO | 0 or better | +23.3 ps setup with the flow's SDC (no SLVT swap needed); -8.8 ps hold at FF with the functional SDC after 19 cells took slower twins (`g_bank[3].u_spinor_bank.u_macro/addr_in[2]`), 47 data pins under 5 ps, 50 hold buffers planned; both corners in one session. Run 019: -2.2 ps and -10.3 ps | run 023, the ECO's planning sessions |
-| Top `signoff run`, every mode and corner | SIGNOFF PASS | not reached: run 015 failed grid, crossings, electrical, slack, gatesim, macros, clocks, equiv, rtl, lvs and routing, each traced to a flow fault now fixed or listed below; drc stopped after 141 of 872 windows | run 015 |
-| Top setup and hold, extracted, SS and FF | 0 or better | -137.2 ps setup (inner tiles' scratch buses), -27.7 ps hold at FF (ingress data ports), before the fixes | run 015, top sign-off |
-| Top slew | 0.32 ns | 254 pins over at SS, worst 1.677 ns, on the inner tiles' buses, before the fixes | run 015, top sign-off |
-| Tile `signoff run`, every mode and corner | SIGNOFF PASS | every group passed (lvs, drc, slack, gatesim, mutants 2 of 2, ir, power 54.39 mW and the rest) but the cell count (open) and the clock group, which failed only on its stale pending row for the TT slew (the row is removed) | run 023, `signoff run --record` |
+| Top `signoff run`, every mode and corner | SIGNOFF PASS | FAIL: 25 groups passed; ir and drc failed (the power grid, below); mutants open (pending); levels open (the tile is open) | run 024, `signoff run --record` |
+| Top setup and hold, extracted, SS and FF | 0 or better | +1.08 ps setup (SS, `ingress_data[88]`), +4.51 ps hold (FF, a bank write buffer's scan input); shift mode +682.8 ps setup | run 024, top sign-off (slack) |
+| Top slew | 0.32 ns | no pin over at SS, TT or FF; worst 297.7 ps at SS | run 024, top sign-off (electrical) |
+| Top static IR drop | 2% of the 3% per rail | VDD 5.16% (36.1 mV, at the upper tiles' supply pins), VSS 4.98% (fail) | run 024, top sign-off (ir) |
+| Top DRC, the kit's deck | no rule beyond a stock block's | 3,691 `M6.W.2` (maximum width of M6) and 586 `V7.M7.EN.1` markers at the grid's stacked vias, on 872 of 4,356 windows (fail) | run 024, top sign-off (drc) |
+| Top LVS, routing, antennas | no open, short or violation | none; 61,208 signal nets; the kit has no antenna rules | run 024, top sign-off |
+| Top clock slew at TT, port skew | 60 ps; 47.15 ps | 59.1 ps, no pin over; port registers within 41.6 ps (FF) of the mean | run 024, top sign-off (clocks) |
+| Top power, workload at 1.06 GHz, TT | no limit set | 563.1 mW, each tile at its own run's 54.39 mW | run 024, top sign-off (power) |
+| Tile `signoff run`, every mode and corner | SIGNOFF PASS | OPEN: every group passed (lvs, drc, slack, gatesim, mutants 2 of 2, ir, power 54.39 mW and the rest) but the cell count (open) | run 024, `signoff run` (figures of run 023's `--record`) |
 | Tile setup and hold, extracted, SS, TT and FF | 0 or better | +15.9 ps setup (SS), +4.7 ps hold (FF); -9.7 ps before the ECO's 302 SLVT swaps (run 021: +15.5 and +7.0) | run 023, tile sign-off |
 | Tile slew | 0.32 ns | no pin over the limit at SS, TT or FF; worst 273.7 ps at TT | run 023, tile sign-off (electrical) |
 | Tile clock slew at register pins, TT | 60 ps | 48.1 ps, no pin over, with wide leaves split at the tree stage (run 021: 62.27 ps at 3 pins on one leaf of ten registers over 115 um) | run 023, tile sign-off (clocks) |
@@ -67,35 +73,41 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Tile setup and hold after the tree, SS and FF | 0 or better | +4.06 ps setup, +9.70 ps hold, 3,413 hold buffers, wide leaves split (run 021: +4.06 and +9.95) | run 022, flow's report |
 | Tile clock latency, SS | 265 ps inside the tile | mean 314.1 ps at the registers (open) | run 023, tile sign-off (clocks) |
 | Tile clock skew, SS | 40 ps inside the tile | 51.1 ps (open); port registers within 30.4 ps of the mean | run 023, tile sign-off (clocks) |
-| Clock latency to any flip-flop, SS | 595 ps | tiles' flip-flops 817 to 834 ps, top registers about 737 to 831 ps (open) | run 016, clock-tree stage's estimate |
-| Clock skew across the block, SS | 100 ps | 94 ps among the top's registers (SS, -42.1 to +51.4 ps of the mean), 76 ps (FF), from the tree stage's estimate; flat figure not measured | run 016, clock-tree stage |
+| Clock latency to any flip-flop, SS | 595 ps | 835.9 ps over 173,042 flip-flops, flat (open); 570.7 ps at FF | run 024, `make check-timing` |
+| Clock skew across the block, SS and FF | 100 ps | 120.3 ps (SS), 104.2 ps (FF), flat (open) | run 024, `make check-timing` |
+| Flat setup and hold, SS and FF, both modes | 0 or better | func +3.6 ps setup (SS), +4.5 ps hold (FF); shift +682.8 ps and +4.5 ps | run 024, `make check-timing` |
+| Bank-to-tile routes, 64 | 0 or better | worst +255.6 ps (SS), +490.0 ps (FF) | run 024, `make check-timing` |
+| Top scan shift, final netlists | no mismatch | 20 chains through the top and its eight tiles, no mismatch (596 s) | run 024, `make scan-sim` |
+| Four-state reset check | no unknown control output | XPROP PASS | run 024, `make xprop-sim` |
 | Top setup and hold after the tree, SS and FF | 0 or better | +4.07 ps setup, +23.18 ps hold (flow's terms) at the 25 ps margin, with 4,280 buffers of the second repair; run 022 with the stock budget: +1.86 ps and -16.49 ps | run 023, flow's report |
 | Top setup and hold at global route, SS and FF | 0 or better | no overflow (1,486 mm), -2.5 ps setup (TNS -5.4 ps, three `ingress_valid` endpoints and `seq_start`), +10.0 ps hold, with the functional SDC; run 022 with repair over all endpoints: -41.5 ps | run 023, `make top-grt-report` |
 | Top slew at global route | 0.32 ns | 3 pins over, worst 369.7 ps at a wire buffer's input; run 019: 10 pins, worst 2.14 ns on `test_mode` | run 023, `make top-grt-report` |
-| SLVT share, by cell count | 32% or less | tile 8.3%, top 6.6%, both finished | run 015, `make check-vt` |
-| Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.056 to 4.064 um tile to SRAM block | run 015, `make check-layout` on the finished top |
+| SLVT share, by cell count | 32% or less | tile 7.9%, top 5.4%, both finished | run 024, `make check-vt` |
+| Top channels | 12 um or less | 10.056 to 10.104 um between tiles, 4.008 to 4.064 um tile to SRAM block | run 024, `make check-layout` on the finished top |
 | Bank read to tile input register | 4 cycles | 3 cycles | specification, section 5 |
 | Issue stop and resume after `seq_stall` rises and falls | 3 cycles each | 2 and 3 cycles at 4, 6 and 8 multipliers | run 020, `make unit-stall` |
-| `scan_en` setup and hold in the shift mode, SS and FF | every SE pin checked, 0 or better | finished tile: 21,059 pins, +4,233.7 ps setup, +130.3 ps hold (the same setup in the tile's sign-off); top's tree stage on the finished tile's views: 9,130 pins, +2,029.3 ps and +1,109.2 ps | run 023, run 022, `make check-scan-enable-tile SCAN_STAGE=6_final`, `check-scan-enable-top SCAN_STAGE=4_cts` |
+| `scan_en` setup and hold in the shift mode, SS and FF | every SE pin checked, 0 or better | finished tile: 21,059 pins, +4,233.7 ps setup, +130.3 ps hold (the same setup in the tile's sign-off); finished top: 9,130 pins, +3,483.6 ps setup (SS), +268.6 ps hold (FF) | run 023, run 024, `make check-scan-enable-tile SCAN_STAGE=6_final`, `make check-scan-enable-top SCAN_STAGE=6_final` |
 
-Not measured yet on a top without the faults of run 015: its DRC, LVS,
-drop, power and extracted timing, the block-wide clock latency and skew
-from flat timing, the 64 bank-to-tile slacks and the scan shift through
-the top's final netlist. The scripts for the last three are in place
-(`make checks`, `make scan-sim`).
+The flat figures above were read by `scripts/flat_timing.tcl` with the
+settings that `make check-timing` gives it, each mode and corner in a run
+of its own.
 
 ## Open items
 
-* The top on the current RTL: run 023 routed it on the finished tile's
-  views and planned its ECO (below). Its finish, GDS, `signoff run`, flat
-  timing, bank-to-tile slacks and scan shift have not run on it. The top's
-  figures of runs 015 to 020 below are of the RTL before run 021.
-* The top's `ingress_valid` paths: -2.5 ps at run 023's global route on
-  three endpoints (-41.5 ps in run 022, whose repair went over all
-  endpoints). The pin at the west edge is about 240 um of wire from the
-  ingress logic, where one buffer drives the select of all 128 bits of
-  the head and tail data registers. Routed and extracted, setup met by
-  23.3 ps with the flow's SDC; sign-off's figure is not known.
+* The top's power grid (`flow/dwf_top/pdn.tcl`) fails sign-off twice
+  (run 024). The stacked vias from the M5 straps to the 1.6 um M8 straps
+  have M6 pads 1.536 um tall, where M6 may be at most 0.64 um wide
+  (`M6.W.2`, 3,691 markers on a fifth of the die), and 586 V7 cuts on the
+  same pitch lack M7 enclosure on two opposite sides (`V7.M7.EN.1`). The
+  static drop reaches 5.16% (VDD) and 4.98% (VSS) at the tiles' supply
+  pins, which the tiles' 54.39 mW each reach only through those stacks,
+  against the top's 2%. A new grid is built at the floorplan, so the top
+  is to be built again from its floorplan; that has not been started.
+* Timing margin on the finished top: setup +1.08 ps at SS
+  (`ingress_data[88]` into the ingress tail register; the pin at the west
+  edge is about 240 um of wire from the ingress logic) and hold +4.51 ps at
+  FF (a bank write buffer's scan input). A rebuilt top may come out on
+  either side.
 * The top's tree clocks the head and tail gates of one bank write buffer
   up to 149 ps apart (run 022), and the gate balance only delays early
   gates, so the scan inputs between them need hold buffers: 6,116 at a
@@ -110,80 +122,32 @@ the top's final netlist. The scripts for the last three are in place
 * The tile's clock tree gives a mean insertion of 314.1 ps at the slow
   corner (run 023's sign-off), against 265 ps allowed inside the tile, and
   51.1 ps of skew against 40 ps.
-* Clock latency: about 800 ps from `core_clk` to the tiles' flip-flops
-  against 595 ps. The die is 653 um on a side and the shortest clock path
-  to the farthest tile pin about 990 um, so the 330 ps allowed from the pin
-  to a tile's clock pin cannot be met on this floorplan.
-* Clock balance and slew at the top: run 015's routed top had the
-  seq_start sample register 66.5 ps from the mean at SS and 23 register
-  clock pins over the 60 ps clock slew limit at TT. Run 016 keeps clock
-  nets on M4 to M7 in the global route, splits leaf nets wider than 50 um,
-  buffers clock nets over 100 um and chooses the pin-corner chain against
-  the routed mean; a top routed with these changes had not been extracted
-  and signed off at the end of run 016 (see its record). The tree of run
-  017 left the registers behind one network clock gate clone up to
-  +111.4 ps from the mean at SS (none of them port registers).
-* Slew at the top: the tile views' 320 ps limit (run 016) and one
-  blockage for each tile, with rows in the channels between tiles (run
-  017), took the global route's count of pins over the limit from 170 to
-  15. Six of the 15 lie on `test_mode`: its pin at the die's south edge
-  drives one gate in the band 520 um away with no buffer (2.14 ns), since
-  the flow's SDC holds the port by case analysis and neither port
-  buffering nor repair touches it. The other nine are between 324 and
-  431 ps. On run 019's routed top the ECO's slew plan found 34 nets over
-  288 ps and planned 54 buffers, `test_mode` a chain of six; one
-  single-load net 74 um long (`result_data[65]`) is left as it is. The
-  figure after that ECO is not known yet. Since run 020 the placement
-  buffers `test_mode` with a chain of six `BUFx12f` over 513 um, and the
-  global route keeps 30% of the slew limit free (20% before); the routed
-  slew with both is not measured yet.
-* The `egress_ready` paths: -2.1 ps after the tree (run 018) and -39.8 ps
-  at run 017's global route. Global placement leaves the egress output
-  registers 240 um from their pins; moving them and their logic beside
-  the pins (run 018) took the path to -1.4 ps after the tree and the
-  outputs from +83 to +242 ps at placement, but changed the tree over all
-  the top's registers (-80.2 ps on the `seq_stall` sample register's paths
-  to the scheduler, 13,414 hold buffers instead of 167), and was taken
-  back. On run 019's routed top the paths met (-23.5 ps at its global
-  route); sign-off's figure is not known yet.
-* The `seq_stall` sample register's paths into the scheduler: the register
-  stands beside its pin at the die's south-west corner, and its output
-  crosses about 260 ps of wire buffers into the band. They were the worst
-  setup paths of the egress trial's tree (-80.2 ps, run 018) and of run
-  019's global route (-38.3 ps), and -2.2 ps on its routed top, which the
-  ECO's clock shift at `u_scheduler.bank_read_addr[63]` takes up. The
-  specification lets the issue stop within three cycles of the stall's
-  rise (interface, section 5), so run 020 adds a second register
-  (`stall_issue`) ahead of the issue logic: issue now stops two cycles
-  after the rise and resumes three after the fall (`make unit-stall`).
-  Its effect at the global route and after routing is not measured yet.
-* Hold at the ingress registers: with the channels open the global
-  route's hold repair met the flow's -47 ps ingress input delay (+7.2 ps,
-  run 017), where it had stopped at -30 to -42 ps. On run 019's routed
-  top, read with the sign-off's SDC, the ingress paths held; twelve other
-  data pins missed by up to 10.3 ps (scan inputs, SRAM write data), and
-  the ECO plans a delay buffer chain ahead of each. Since run 020 the
-  global route repairs hold to a 25 ps margin, since the routed hold came
-  out about 20 ps below the global route's estimate.
-* The ECO on the whole top: its routing pass goes over the whole layout
-  (28 to 35 minutes a pass on 12 threads, runs 018, 019 and 023), and a
-  pin without access point found in a late pass restarts it (runs 019
-  and 023, each on a pin that the ECO had not touched). Run 023's ECO
-  route was stopped after that restart, so its end is not known.
-* The top's drc group drew 872 windows and ran about 2 windows a minute
-  (run 015); its verdict is not known.
+* Clock latency and skew across the block, flat (run 024): 835.9 ps at SS
+  from `core_clk` to the farthest flip-flop against 595 ps, and 120.3 ps
+  (SS) and 104.2 ps (FF) of skew against 100 ps. The die is 653 um on a
+  side and the shortest clock path to the farthest tile pin about 990 um,
+  so the 330 ps allowed from the pin to a tile's clock pin cannot be met on
+  this floorplan.
+* The top's clock slew at TT is met by 0.9 ps (59.1 ps at a bank write
+  buffer's register, run 024).
+* The ECO on the whole top routes the top again from its global route's
+  guides (`DWF_ECO_REROUTE`, 1 h 38 min on 12 threads in run 024). Each
+  of its routes that kept the old wires (runs 015, 017, 019 and 023)
+  stopped in a later pass on a pin that the ECO had not touched
+  (DRT-1231); that route stays in `flow/common/eco_slew_apply.tcl` for a
+  run without the setting and last ran at commit 5c0fcec.
+* The top's drc runs the deck on 872 of the die's 4,356 windows (the
+  command's draw) and took 80 minutes with 12 jobs beside the other groups
+  (run 024).
 * Mutants over all modules at the top: 23 of 30 caught. None of the seven
   survivors can change a port (runs/mutants.rst). The tile's draw catches
   29 of 30.
-* Not yet run on the top of run 023: the end of its ECO, its finish and
-  its `signoff run`, flat timing, bank-to-tile slacks, per-tile latency
-  and skew and the top's scan shift.
 * `make signoff` from a clean checkout has not run to its end in one run.
-  Its stages, side by side where their keys allow (run 018), add up to
-  about ten hours on this 15-core machine: the tile about four hours to
-  its views, the top about six from its tree to its GDS with its slew ECO,
-  and its `signoff run` one to two more. RTL freeze is not declared: the
-  rebuilt top has not yet been signed off.
+  Its stages, side by side where their keys allow, add up to about ten
+  hours on this 15-core machine: the tile about four hours to its views,
+  the top about five from its tree to its GDS with its ECO, and the two
+  `signoff run`s about one and a half hours each. RTL freeze is not
+  declared: the top has not been signed off.
 
 ## Layout of the repository
 

@@ -97,8 +97,9 @@ of its own.
 * The top's power grid (`flow/dwf_top/pdn.tcl`) fails sign-off twice
   (run 024). The stacked vias from the M5 straps to the 1.6 um M8 straps
   have M6 pads 1.536 um tall, where M6 may be at most 0.64 um wide
-  (`M6.W.2`, 3,691 markers on a fifth of the die), and 586 V7 cuts on the
-  same pitch lack M7 enclosure on two opposite sides (`V7.M7.EN.1`). The
+  (`M6.W.2`, 3,691 markers on a fifth of the die), and the same stacks'
+  V7 vias, made by the kit's `M8_M7` rule with no M7 enclosure, leave
+  their end cuts without it (`V7.M7.EN.1`, 586). The
   static drop reaches 5.16% (VDD) and 4.98% (VSS) at the tiles' supply
   pins, which the tiles' 54.39 mW each reach only through those stacks,
   against the top's 2%. A new grid is built at the floorplan, so the top
